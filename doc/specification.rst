@@ -1,0 +1,348 @@
+Kanawha-LDC specification
+=========================
+
+Kanawha-LDC computes the LED drive codes of a 96 x 54 zone Mini-LED backlight.
+For each frame it receives per-zone luminance statistics, forms a target
+luminance for every zone, and runs a fixed number of Jacobi iterations. Each
+iteration predicts the luminance of every zone as a 15 x 15 weighted sum of the
+light emitted by its neighbours, compares the prediction with the target and
+corrects the drive code. The final codes go to the LED driver link, and the
+luminance that they produce goes to the LCD compensation block.
+
+The block is one flat level, ``kanawha_ldc``, in ASAP7 on a seven-metal stack
+(M1 to M7). It holds about 50,000 standard cells and 13 single-port SRAM
+macros. What is seen at its ports and registers is given in the interface
+document (``doc/interface.rst``). This document describes how the block is
+built, so that you can read the RTL and the layout against it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Domain
+   * - clk_core
+     - 1.122 ns (891 MHz)
+     - 34 ps
+     - Solver, memories, output streams, FIFO read side
+   * - clk_pix
+     - 1.683 ns (594 MHz)
+     - 50 ps
+     - Statistics FIFO write side
+   * - clk_apb
+     - 10.0 ns (100 MHz)
+     - 300 ps
+     - APB register bank and interrupt
+
+The three clocks are mutually asynchronous, and hold uncertainty is 10 ps on
+each. In the ``shift`` mode all three run at 10.0 ns from the same ports, and
+``scan_en`` and ``scan_mode`` are 1.
+
+Every reset port feeds one or more reset synchronizers (``ldc_reset_sync``),
+one for each clock that it reaches. A synchronizer has two flip-flops with
+asynchronous set or clear, which assert its output ``reset_gate_n`` at once and
+release it on the second edge after the port rises. Two more ordinary
+flip-flops delay this output into ``reset_n``, which every other register of
+the domain takes as a synchronous reset, and which every clock-gate enable
+includes. ``reset_gate_n`` is used only to gate the handshake outputs
+(``stats_ready``, ``pred_valid``, ``drive_valid``, ``apb_pready``), so a port
+stops accepting transfers the moment its logic enters reset.
+
+The two extra stages matter because ``reset_gate_n`` falls asynchronously. If
+it reached the registers' D logic directly, a fall close to a clock edge would
+reset some registers of one access and not others, for example the write
+enable of a memory but not its address, and a retained memory word could be
+corrupted. ``reset_n`` changes only on clock edges and is timed like any other
+signal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Clock
+     - Reset port
+     - Used by
+   * - u_reset_core
+     - clk_core
+     - rst_core_n
+     - The core domain, ``pred_valid`` and ``drive_valid``
+   * - u_reset_pix
+     - clk_pix
+     - rst_pix_n
+     - FIFO write side, ``stats_ready``
+   * - u_reset_apb
+     - clk_apb
+     - rst_apb_n
+     - APB bank, ``apb_pready``
+   * - u_reset_core_to_pix
+     - clk_pix
+     - rst_core_n
+     - FIFO write side, ``stats_ready``
+   * - u_reset_pix_to_core
+     - clk_core
+     - rst_pix_n
+     - FIFO read side and the ingest's frame state
+   * - u_reset_core_to_apb
+     - clk_apb
+     - rst_core_n
+     - ``STATUS.CORE_RESET``, error responses, re-sent commit
+   * - u_reset_apb_to_core
+     - clk_core
+     - rst_apb_n
+     - Core side of the APB crossings
+
+In ``scan_mode`` both outputs of every synchronizer are replaced by its reset
+port, so that test equipment controls reset directly. The synchronizer
+flip-flops are the only registers that are not on a scan chain.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset is taken asynchronously by each of its synchronizers, so even a short
+pulse puts every domain that it reaches into reset, and each synchronizer then
+holds its output low for two edges after release. The minimum length is set to
+four periods of the slowest clock that the reset reaches, so that both stages
+of every synchronizer and both pipeline stages see the asserted level at a
+clock edge before release. That gives 40 ns for ``rst_core_n`` and
+``rst_apb_n``, which reach clk_apb, and 7 ns for ``rst_pix_n``, which reaches
+clk_pix and clk_core (4 x 1.683 ns = 6.73 ns). The testbench applies each reset
+at exactly this length.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Module
+     - Clock
+     - Job
+   * - kanawha_ldc
+     - all
+     - Top level: wiring, reset synchronizers, memory ownership
+   * - ldc_stats_ingest
+     - clk_pix, clk_core
+     - FIFO, target calculation, read-modify-write of the targets memory,
+       frame state, dropped-beat count
+   * - ldc_async_fifo
+     - clk_pix, clk_core
+     - Eight entries of 46 bits, Gray-coded pointers
+   * - ldc_apb_regs
+     - clk_apb, clk_core
+     - Registers, committed set, table staging, interrupt, crossings to the core
+   * - ldc_cdc_handshake
+     - clk_apb, clk_core
+     - Four-phase request and acknowledge crossing
+   * - ldc_sequencer
+     - clk_core
+     - Applied configuration, solve, pass, row, group and kernel-step counters,
+       position class, code-set select, group tags, output credits, table access
+   * - ldc_window_loader
+     - clk_core
+     - Reads codes and gains, forms emitted light, fills the shadow segment and
+       shifts the window
+   * - ldc_weight_table
+     - clk_core
+     - Reads one weight a cycle and broadcasts it through copy registers
+   * - ldc_spread_array
+     - clk_core
+     - ``LANES`` lanes and their clock gates
+   * - ldc_lane
+     - clk_core
+     - One multiply-accumulate lane
+   * - ldc_drive_update
+     - clk_core
+     - Serial code update of a group, word packing, code write-back, drive stream
+   * - ldc_pred_output
+     - clk_core
+     - Packs predicted luminance into the prediction stream
+   * - ldc_sram_256x128, ldc_sram_256x64
+     - clk_core
+     - Memory wrappers
+   * - ldc_clock_gate, ldc_sync, ldc_reset_sync
+     - any
+     - Clock gate, two-stage synchronizer and reset synchronizer wrappers
+
+Only the wrappers instantiate kit cells or macros.
+
+Internal interfaces
+-------------------
+
+The top level connects the units below. Signals are active high unless their
+name ends in ``_n``. A pulse lasts one cycle of its clock.
+
+Reset synchronizer
+~~~~~~~~~~~~~~~~~~
+
+``ldc_reset_sync`` has the ports ``clk``, ``reset_in_n`` (the reset port),
+``scan_mode``, ``reset_gate_n`` (asynchronously asserted, two-stage
+synchronized release) and ``reset_n`` (``reset_gate_n`` delayed by two more
+flip-flops). ``ldc_sync`` is a two-flip-flop synchronizer with a ``WIDTH``
+parameter and the ports ``clk``, ``data_in`` and ``data_out``; it has no reset.
+``ldc_clock_gate`` has the ports ``clk``, ``enable``, ``test_enable`` and
+``gated_clk``.
+
+Statistics ingest
+~~~~~~~~~~~~~~~~~
+
+``ldc_stats_ingest`` owns the three targets macros and the FIFO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 56
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - clk_pix, clk_core
+     - in
+     -
+     - Clocks
+   * - pix_reset_n, pix_core_reset_n
+     - in
+     - clk_pix
+     - ``reset_n`` of u_reset_pix and u_reset_core_to_pix
+   * - pix_reset_gate_n, pix_core_reset_gate_n
+     - in
+     - async
+     - ``reset_gate_n`` of the same two, gating ``stats_ready``
+   * - core_reset_n, core_pix_reset_n
+     - in
+     - clk_core
+     - ``reset_n`` of u_reset_core and u_reset_pix_to_core
+   * - stats_valid, stats_ready, stats_data
+     - in, out, in
+     - clk_pix
+     - The statistics port
+   * - panel_width[6:0], panel_height[5:0], blend[7:0]
+     - in
+     - clk_core
+     - Applied configuration
+   * - frame_complete
+     - out
+     - clk_core
+     - A complete frame waits in the targets memory
+   * - frame_start
+     - in
+     - clk_core
+     - Pulse: a solve starts on the complete frame; ``frame_complete`` falls
+   * - frame_release
+     - in
+     - clk_core
+     - Pulse: the solve has written back its last update pass; the ingest
+       resumes
+   * - frame_discard
+     - in
+     - clk_core
+     - Pulse: a commit was applied; drop any frame not being solved and wait
+       for zone (0, 0)
+   * - target_read_enable, target_read_bank[1:0], target_read_address[7:0]
+     - in
+     - clk_core
+     - Read request of the drive update
+   * - target_read_data[127:0]
+     - out
+     - clk_core
+     - Word read, valid in the cycle after the request
+   * - drop_count_gray[15:0]
+     - out
+     - clk_core
+     - Dropped beats since core reset, Gray-coded register
+
+``frame_start`` and ``frame_discard`` come only from the sequencer while no
+solve runs. The ingest never writes the targets memory between a
+``frame_complete`` and the following ``frame_release`` or ``frame_discard``.
+The drive update reads the targets memory only in that interval.
+
+APB register bank
+~~~~~~~~~~~~~~~~~
+
+``ldc_apb_regs`` holds the registers of the interface document and the
+committed set, and contains the clk_core ends of its crossings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 56
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - clk_apb, clk_core
+     - in
+     -
+     - Clocks
+   * - apb_reset_n, apb_reset_gate_n
+     - in
+     - clk_apb
+     - ``reset_n`` and ``reset_gate_n`` of u_reset_apb
+   * - apb_core_reset_n
+     - in
+     - clk_apb
+     - ``reset_n`` of u_reset_core_to_apb
+   * - core_reset_n, core_apb_reset_n
+     - in
+     - clk_core
+     - ``reset_n`` of u_reset_core and u_reset_apb_to_core
+   * - apb_* and irq
+     - 
+     - clk_apb
+     - The APB port and the interrupt
+   * - config_run, config_width[6:0], config_height[5:0],
+       config_iterations[3:0], config_step[15:0], config_code_max[15:0],
+       config_blend[7:0], config_column_map[15:0], config_row_map[107:0]
+     - out
+     - clk_apb
+     - Committed set (row ``r`` in bits ``2r+1:2r``), stable while
+       ``commit_request`` is high
+   * - commit_request
+     - out
+     - clk_core
+     - A committed set waits to be applied
+   * - commit_done
+     - in
+     - clk_core
+     - Pulse: the sequencer has copied the committed set
+   * - table_request
+     - out
+     - clk_core
+     - A table access waits
+   * - table_write, table_select, table_bank[1:0], table_address[7:0],
+       table_write_data[127:0]
+     - out
+     - clk_apb
+     - The access (``table_select`` 1 for weights), stable while
+       ``table_request`` is high
+   * - table_done, table_error
+     - in
+     - clk_core
+     - Pulse: the access is done, or refused because a solve runs
+   * - table_read_data[127:0]
+     - in
+     - clk_core
+     - Word read, held from ``table_done`` until the next access
+   * - core_busy
+     - in
+     - clk_core
+     - A solve runs
+   * - solve_count_gray[7:0]
+     - in
+     - clk_core
+     - Solves finished since core reset, Gray-coded register
+   * - drop_count_gray[15:0]
+     - in
+     - clk_core
+     - From the ingest
+
+The crossings are a four-phase handshake for the commit and one for table
+accesses, in which the data buses are held stable by the sending side while
+the request is high, and two-stage synchronizers for ``core_busy`` and the two
+Gray-coded counts. Either side of a handshake returns to idle when either of
+its domains is in reset, and the APB side never raises a request while the
+acknowledge it last saw is still high.
