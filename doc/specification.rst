@@ -346,3 +346,202 @@ the request is high, and two-stage synchronizers for ``core_busy`` and the two
 Gray-coded counts. Either side of a handshake returns to idle when either of
 its domains is in reset, and the APB side never raises a request while the
 acknowledge it last saw is still high.
+
+Solver
+------
+
+Passes and groups
+~~~~~~~~~~~~~~~~~
+
+A solve runs ``ITERATIONS`` update passes and then one prediction pass with the
+final codes. Each pass visits the rows of the panel in order and, in each row,
+groups of ``LANES`` adjacent zones (columns ``x0`` to ``x0 + LANES - 1``, with
+``x0`` a multiple of ``LANES``). Lanes whose column is ``W`` or more compute
+nothing that is used.
+
+A group takes exactly 225 cycles: 15 kernel rows of 15 cycles, for ``dy`` from
+-7 to 7. During kernel row ``dy`` the window holds the emitted light of row
+``y + dy``, columns ``x0 - 7`` to ``x0 + LANES + 6`` (``LANES + 14`` values of 16
+bits, 480 bits at 16 lanes). In cycle ``k`` of the kernel row (``k`` from 0 to
+14), lane ``i`` multiplies window entry ``i + k``, the light of column
+``x0 + i + k - 7``, by the broadcast weight ``weight(class, |k - 7|, |dy|)``.
+The window is loaded in parallel from the shadow segment at the first cycle of
+each kernel row and shifted by one value in each of the other 14 cycles, so
+the load takes the place of a 15th shift.
+
+The loader fills the shadow segment during the kernel row before the one that
+uses it. Every solve therefore begins with one priming kernel row of 15 cycles,
+in which the loader fills the shadow for the first group, so the window never
+holds light from before a reset or from a previous solve. One pass takes
+``H * ceil(W / LANES) * 225`` cycles, and the next pass starts in the cycle
+after the last kernel row of the previous one.
+
+Emitted light
+~~~~~~~~~~~~~
+
+For a row segment the loader reads code words from the code set that the pass
+reads, and gain words from the gains memory, from the bank of that row. It
+forms ``min(65535, (code * gain) >> 15)`` for each value. Rows outside the
+panel and columns outside 0 to ``W - 1`` give zero light and are never read.
+Where the group's tag says that codes are invalid, every code reads as zero.
+While it loads the group's own row (``dy`` = 0) the loader also keeps the old
+codes of the group's zones for the drive update, so the drive update never
+reads the codes memory.
+
+Lane
+~~~~
+
+Each lane has operand registers for the weight and its window entry, a
+two-stage 16 x 16 multiplier and a 32-bit accumulator. The first multiplier
+stage reduces the partial products to carry-save form, and the second adds the
+two rows into a 32-bit product register. The accumulator loop is one 32-bit
+adder between two registers. The first product of a group loads the sum
+instead of adding to it. The sum wraps modulo 2^32, which never happens while
+each class's weights sum to less than 1.0.
+
+The weight is broadcast through one register stage, with a copy register for
+each group of four lanes. The copies keep their own names through synthesis,
+so that each one drives only four lanes.
+
+Drive update
+~~~~~~~~~~~~
+
+When a group ends, the drive update takes the sums of all lanes together and
+processes one lane a cycle, in the order of the columns:
+
+.. code-block:: text
+
+   predicted  = sum[31:16]
+   error      = target - predicted                 (signed, 17 bits)
+   correction = (error * STEP) >>> 12              (signed)
+   new code   = min(CODE_MAX, max(0, old code + correction))
+
+It packs the new codes into words of eight and writes them to the code set
+that the group's tag names. Every new code of a group is written within
+``8 + LANES`` cycles of the group's last product. Where a group boundary splits
+a memory word (at 12 lanes), the update keeps the previous group's codes of
+the shared word and writes the word whole, because the macros have no write
+mask.
+
+Passes overlap by this latency. The next pass first reads a row at least 90
+cycles after its group starts (kernel row ``dy`` = -1 fetches row ``y``), so a
+write that lands within ``8 + LANES`` cycles is always seen, even on a panel of
+one row. When the loader's read and the drive update's write meet on one code
+macro in one cycle, the write goes first and the loader reads in a later cycle
+of the same kernel row.
+
+Group tag
+~~~~~~~~~
+
+The sequencer fixes a tag for each group at the group's start, and the tag
+travels with the group's sums. It holds the code set to write, whether the
+pass is the last update pass or the prediction pass, whether codes read as
+zero, the row, ``x0`` and the number of zones of the group inside the panel.
+The drive update and the prediction output act only on the tag, because the
+last group's write-back falls inside the next pass, after the sequencer's own
+state has moved on.
+
+Output streams and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+During the last update pass each group's new codes enter the drive buffer (16
+beats), and during the prediction pass each group's predicted values enter the
+prediction buffer (8 beats). Each stream keeps a count of free buffer beats.
+The sequencer starts a group only when the count of the stream that the group
+feeds covers the beats that the group completes, and takes them from the count
+at that moment. Beats return to the count as they leave the port. A stalled
+sink therefore stops the solver at a group boundary, and nothing inside a group
+ever stalls.
+
+Because a beat can hold values of two groups or two rows, a group is charged
+only for the beats that it completes. With ``v`` values a beat, ``n`` zones of
+the frame before the group (``y * W + x0``) and ``m`` zones of the group inside
+the panel, the charge is ``floor((n + m) / v) - floor(n / v)``, plus one for the
+padded last beat if the group holds the frame's last zone and ``n + m`` is not
+a multiple of ``v``. The charges of a frame add up to exactly its beats, so no
+credit is lost or made up on any width.
+
+Solves and frames
+-----------------
+
+A solve starts when the applied ``RUN`` bit is 1, a frame is complete, no solve
+runs and no commit waits. The sequencer then pulses ``frame_start``. After the
+last write-back of the last update pass it pulses ``frame_release``, and the
+ingest may write the targets of the next frame while the prediction pass runs,
+because that pass reads no targets. The solve ends when its last prediction
+beat has entered the prediction buffer. ``SOLVE_COUNT`` counts the solves that
+have ended.
+
+The ingest stops taking beats from the FIFO once it has written the frame's
+last zone, and resumes only at ``frame_release``. A frame's targets therefore
+never change while they are read, and the ingest never shares a targets macro
+with the drive update.
+
+A commit is applied only while no solve runs, ahead of starting the next one.
+Applying it copies the committed set into the applied configuration, marks the
+codes invalid, and pulses ``frame_discard``, which drops any frame that has not
+started (it was received under the old configuration) and makes the ingest
+wait for zone (0, 0). A reset of the core or pixel domain has the same effect
+on the ingest. Only a frame received whole, from zone (0, 0), under the applied
+configuration is ever solved.
+
+``RUN`` resets to 0, so after power-up no solve can start before software has
+loaded the gain and weight tables and committed ``RUN`` = 1. To change a table
+later, software clears ``RUN``, commits, and waits until ``BUSY`` and
+``COMMIT_PENDING`` are low. A table access is done by the sequencer only while
+no solve runs, and no solve starts while an access waits.
+
+Memories
+--------
+
+All memories are single-port macros behind ``ldc_sram_256x128`` and
+``ldc_sram_256x64``. A read returns data in the cycle after the access, and
+only in that cycle, so the data is registered at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Macro
+     - Instances
+     - Word
+     - Address
+   * - Targets
+     - fakeram_256x128
+     - u_targets_bank0 to 2
+     - Eight targets of 16 bits
+     - Bank ``y / 18``, word ``(y mod 18) * 12 + x / 8``, slot ``x mod 8``
+   * - Gains
+     - fakeram_256x128
+     - u_gains_bank0 to 2
+     - Eight gains, UQ1.15
+     - As targets
+   * - Codes
+     - fakeram_256x128
+     - u_codes_set0_bank0 to 2, u_codes_set1_bank0 to 2
+     - Eight codes of 16 bits
+     - As targets
+   * - Weights
+     - fakeram_256x64
+     - u_weights
+     - Four weights, UQ0.16
+     - ``class * 16 + |dy| * 2 + |dx| / 4``, slot ``|dx| mod 4``
+
+Banking by rows keeps every row segment inside one bank. Each bank holds 18
+rows of 12 words, 216 of its 256 words. Only the loader reads gains and codes,
+only the drive update writes codes, and only the ingest writes targets, so no
+macro has two users in one cycle, except for the code macros during pass
+overlap (the write goes first) and the idle-only table access.
+
+Scan and clock gating
+---------------------
+
+Every register except the reset synchronizer flip-flops is a scan flip-flop
+(SDFH). Chains hold at most 500 flip-flops, never mix clock domains, and are
+ordered by placement. No chain ends on the first stage of a synchronizer. The
+16 chains are shared between the domains in proportion to their flip-flops.
+
+Clock gates (``ldc_clock_gate``, an integrated clock gate) turn off each group
+of four lanes, the window and the loader while no pass runs. Their test enable
+is ``scan_en``. Each enable includes the core domain's synchronous reset, so
+that gated registers see every reset.

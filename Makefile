@@ -1,0 +1,40 @@
+# Kanawha-LDC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+CONFIG := signoff/kanawha_ldc.toml
+JOBS ?= 8
+
+.PHONY: help test model-test cases bench function early signoff
+
+help:
+	@echo "make test        CI: model tests, bench, flow through placement, early sign-off, floorplan check"
+	@echo "make bench       signoff lock, design and bench on the RTL"
+	@echo "make function    bench plus mutants (and coverage after RTL freeze)"
+	@echo "make place       synthesis, floorplan, power grid and placement"
+	@echo "make signoff     the whole flow to GDS and the full sign-off run"
+
+# Reference model
+model-test:
+	python3 -m pytest -q tests
+
+# Regenerate the committed test cases
+cases:
+	python3 model/make_cases.py
+
+# RTL bench through the sign-off command
+bench:
+	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
+
+# Constraints and taps on the placed database
+early: place
+	signoff run $(CONFIG) --early build/flow/kanawha_ldc/place.odb -j $(JOBS) --out build/signoff/early
+
+-include flow.mk
+
+test: model-test function flow-ci early floorplan-check
