@@ -545,3 +545,111 @@ Clock gates (``ldc_clock_gate``, an integrated clock gate) turn off each group
 of four lanes, the window and the loader while no pass runs. Their test enable
 is ``scan_en``. Each enable includes the core domain's synchronous reset, so
 that gated registers see every reset.
+
+Floorplan
+---------
+
+The core is an L inside a bounding box of 1.6:1. The panel timing controller
+holds a notch 40% of the width and 45% of the height at the northeast corner.
+The layout models it as a rectangular die with the notch cut out of the rows
+and blocked on every layer from M1 to M7, so the L holds 82% of the box.
+
+The box follows from the 52% starting utilization. With the macros' area
+``A_m`` and the synthesized cell area ``A_c``, the L must hold
+``(A_m + A_c) / 0.52``, and a box of height ``h`` and width ``1.6 h`` gives an L
+of ``1.312 h^2``. The macros take 17,556 um2 (twelve 16.72 x 84 um and one
+16.72 x 42 um), so a cell area of 9,000 um2 gives a box of about 316 x 197 um.
+The box must also be wide enough for the macro row. Twelve macros of 16.72 um,
+six pin channels of at least 12 um, a west gap of about 20 um and the edge
+margins need about 295 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent
+     - Contents
+   * - Lower arm
+     - Full width, south 55% of the height
+     - The twelve 256x128 macros upright in one row near the south edge, the
+       statistics FIFO and the prediction pins in the west gap, and the loader
+       and the drive update in the strip above the macros
+   * - Left arm
+     - West 60% of the width, north 45% of the height
+     - The lane array as a row of lane slices along the window, the weight
+       table (u_weights) and its copy registers at its centre, and the APB bank
+       at its north edge
+   * - Notch
+     - East 40% of the width, north 45% of the height
+     - Nothing: no rows, no pins and no wires
+
+From west to east the macro row holds the targets, the gains, the code set 0
+and the code set 1 banks. All pins of a macro lie on its west edge on M4, so
+macros are paired by mirroring and each pair shares one pin channel. Each
+channel keeps room for about five hold buffers per macro input, because the
+macro inputs need about 50 ps of hold at every corner. Buses cross over the
+macros on M5 to M7 between the power straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+   * - Statistics, clk_pix, rst_pix_n
+     - West
+   * - Predicted luminance
+     - South
+   * - Drive codes
+     - East edge of the lower arm
+   * - APB, irq, clk_apb, rst_apb_n
+     - North edge of the left arm
+   * - clk_core, rst_core_n
+     - South, beside the predicted-luminance pins
+   * - Scan
+     - West and south
+
+No pin lies on the two notch edges.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses M1 and M2 rails under the rows, M5 straps over the rows and the
+macros (which reach the macros' M4 supply pins), M6 straps on at most 15% of
+the M6 tracks and M7 straps on at most 25% of the M7 tracks. The M7 straps are
+aligned to the supply feed points, which lie on a 30 um pitch, and supply
+enters only at those points. The stack-derivation script removes M8, M9, V7
+and V8 from the kit's technology LEF and from the track, RC and global-route
+set-up, so signals and the grid share M1 to M7.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+   * - Solve time
+     - 8 passes of 72,900 cycles is 583,200 cycles at 16 lanes (777,600 at 12),
+       plus 15 priming cycles and the last write-back. The limit is 891,000
+       cycles (1.0 ms) from the last statistic to the last drive code. If the
+       frame completes while the previous solve's prediction pass runs, the
+       solve waits up to one more pass, 656,100 cycles at 16 lanes.
+   * - Write-back
+     - The last code of a group is written within ``8 + LANES`` cycles of the
+       group's last product
+   * - Logic cycle
+     - 1.122 ns less 34 ps of uncertainty and a 5% derate leaves about 1.03 ns
+       for clock-to-output, logic, wire and setup. The macros' typical-only view
+       takes a 10% derate, so their clock-to-output is about 265 ps.
+   * - Cells
+     - About 50,000 synthesized, two thirds in the lanes. Hold and scan repair
+       add about 10,000 in the layout.
+   * - Power and IR drop
+     - 3.5 mW for each 256x128 macro and 2.5 mW for the 256x64 (44.5 mW in
+       all), plus the logic; at most 3% static drop on each rail
+   * - Threshold voltage
+     - SLVT at most 32% of the cells; LVT first
+   * - Clock
+     - Clock-pin slew at most 60 ps at the typical corner. Registers on port
+       paths within 5% of the period or 30 ps of the mean arrival.
