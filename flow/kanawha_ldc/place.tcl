@@ -1,0 +1,51 @@
+# Kanawha-LDC placement
+source [file join [file dirname [info script]] setup.tcl]
+source $root/flow/common/open.tcl
+set_thread_count $threads
+set out_dir $build_dir/place
+file mkdir $out_dir
+
+read_physical
+read_timing
+read_db $build_dir/pdn.odb
+read_constraints $sdc_func
+
+# Free the scan enable, so that shift paths get hold repair once the chains are stitched
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock clk_core 0 [get_ports scan_en]
+
+# Set wire parasitics from the derived stack
+source $derived_dir/setRC.tcl
+source $derived_dir/fastroute.tcl
+
+# The platform estimates clock wires at 51 ohm/um, while the tree will run on M5 at 19.
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+
+# Place globally, driven by timing and routability
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+report_worst_slack -max
+write_db $build_dir/global_place.odb
+if {[info exists ::env(STOP_AFTER_GLOBAL_PLACE)] && $::env(STOP_AFTER_GLOBAL_PLACE)} {
+  exit
+}
+
+# Repair slew, capacitance and fanout, then timing
+repair_design
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report timing at SS, utilization and congestion
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out_dir/timing_setup.rpt
+report_worst_slack -max > $out_dir/timing_summary.rpt
+report_tns >> $out_dir/timing_summary.rpt
+report_worst_slack -min >> $out_dir/timing_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
+report_design_area > $out_dir/utilization.rpt
+global_route -allow_congestion -congestion_report_file $out_dir/congestion.rpt -verbose
+write_db $build_dir/place.odb
+write_def $build_dir/place.def

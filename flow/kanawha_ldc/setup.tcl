@@ -1,0 +1,80 @@
+# Kanawha-LDC flow settings
+
+# Design
+set design kanawha_ldc
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set build_dir $root/build/flow/$design
+set threads 8
+file mkdir $build_dir
+
+# Sources
+if {[info exists ::env(RTL_FILES)] && $::env(RTL_FILES) ne ""} {
+  set rtl_files $::env(RTL_FILES)
+} else {
+  set rtl_files [lsort [glob $root/rtl/ldc_*.sv]]
+  lappend rtl_files $root/rtl/$design.sv
+}
+set sdc_func $root/constraints/$design.func.sdc
+set sdc_shift $root/constraints/$design.shift.sdc
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set library_dir $platform_dir/lib/NLDM
+set derived_dir $root/build/platform
+set tech_lef $derived_dir/asap7_tech_7m.lef
+set vt_tags {L R SL}
+set cell_lefs {}
+foreach tag $vt_tags {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set macro_masters {fakeram_256x128 fakeram_256x64}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $library_dir/$master.lib
+}
+
+# Liberty of one corner (SS, TT or FF)
+proc corner_libs {corner {tags {L R SL}}} {
+  global library_dir
+  set files {}
+  foreach tag $tags {
+    foreach group {AO OA SIMPLE} {
+      lappend files $library_dir/asap7sc7p5t_${group}_${tag}VT_${corner}_nldm_211120.lib.gz
+    }
+    lappend files $library_dir/asap7sc7p5t_INVBUF_${tag}VT_${corner}_nldm_220122.lib.gz
+    lappend files $library_dir/asap7sc7p5t_SEQ_${tag}VT_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+# Cells kept out of mapping and repair
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Synthesis
+set clock_period 1122
+set mapping_vt_tags {L SL}
+set flop_liberty $library_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set buffer_cell {BUFx2_ASAP7_75t_L A Y}
+
+# Floorplan
+set site asap7sc7p5t
+set target_utilization 0.52
+set aspect_ratio 1.6
+set notch_width_fraction 0.40
+set notch_height_fraction 0.45
+set core_margin 2.16
+set row_height 0.27
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Placement
+set place_density 0.62
