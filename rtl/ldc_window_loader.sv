@@ -1,0 +1,329 @@
+// Window loader
+
+module ldc_window_loader #(
+  parameter int LANES = 16
+) (
+  input  logic                         clk,
+  input  logic                         reset_n,
+  input  logic                         test_enable,
+  input  logic                         enable,
+  input  logic                         fill_start,
+  input  logic                         fill_read,
+  input  logic                         fill_own_row,
+  input  logic                         fill_offset,
+  input  logic                         fill_set,
+  input  logic [1:0]                   fill_bank,
+  input  logic [7:0]                   fill_address,
+  input  logic [2:0]                   fill_first_word,
+  input  logic [2:0]                   fill_last_word,
+  input  logic [2:0]                   fill_last_slots,
+  output logic                         read_enable,
+  output logic                         read_set,
+  output logic [1:0]                   read_bank,
+  output logic [7:0]                   read_address,
+  input  logic [1:0][2:0][127:0]       code_read_data,
+  input  logic [2:0][127:0]            gain_read_data,
+  input  logic                         code_write_enable,
+  input  logic                         code_write_set,
+  input  logic [1:0]                   code_write_bank,
+  output logic [LANES-1:0][15:0]       window_lanes,
+  output logic [LANES-1:0][15:0]       old_codes
+);
+
+  // A segment starts one word left of x0, which is a multiple of four
+  localparam int ENTRIES = LANES + 14;
+  localparam int OFFSET_MAX = (LANES % 8 == 0) ? 0 : 4;
+  localparam int SEGMENT_WORDS = (OFFSET_MAX + LANES + 6) / 8 + 2;
+  localparam int SHADOW_ENTRIES = 8 * SEGMENT_WORDS;
+
+  logic loader_clk;
+  logic window_clk;
+
+  logic       fetch_active;
+  logic [2:0] read_word;
+  logic [2:0] fetch_last_word;
+  logic [2:0] fetch_last_slots;
+  logic       fetch_own_row;
+  logic       fetch_offset;
+  logic       read_lost;
+  logic       read_success;
+
+  logic       return_valid;
+  logic [2:0] return_word;
+  logic       return_set;
+  logic [1:0] return_bank;
+  logic [7:0] slot_mask;
+  logic [127:0] code_selected;
+
+  logic         word_valid;
+  logic [2:0]   word_index;
+  logic         word_own_row;
+  logic         word_offset;
+  logic [127:0] code_word;
+  logic [127:0] gain_word;
+  logic         second_half;
+  logic [63:0]  code_half;
+  logic [63:0]  gain_half;
+
+  logic         light_valid;
+  logic [2:0]   light_word;
+  logic         light_half;
+  logic [3:0][15:0] light;
+
+  logic [1:0]   start_delay;
+  (* keep *) logic [SEGMENT_WORDS-1:0] load_copy;
+  logic         pending_offset;
+  logic         load_offset;
+
+  logic [15:0] shadow [SHADOW_ENTRIES];
+  logic [15:0] window [ENTRIES];
+
+  // Gate the loader and the window while no pass runs
+  ldc_clock_gate u_loader_gate (
+    .clk(clk),
+    .enable(enable || !reset_n),
+    .test_enable(test_enable),
+    .gated_clk(loader_clk)
+  );
+
+  ldc_clock_gate u_window_gate (
+    .clk(clk),
+    .enable(enable || !reset_n),
+    .test_enable(test_enable),
+    .gated_clk(window_clk)
+  );
+
+  // Issue one read every other cycle
+  // A fill starts in the cycle after the kernel-row strobe, three cycles
+  // before the window takes the previous segment and clears the shadow, and
+  // the window takes this segment 18 cycles after that. A read issued at edge
+  // e writes the shadow at edges e + 4 and e + 5, so the last of five reads
+  // lands at edge 14 of the 18 and four reads can be lost to code writes on
+  // the same macro, which go first. One group writes at most three words, all
+  // within 8 + LANES cycles of its end, so no more than three are lost. In
+  // practice none is: a pass reads the set that the previous pass wrote no
+  // earlier than 90 cycles after its start.
+  assign read_lost = read_enable && code_write_enable
+                  && (code_write_set == read_set) && (code_write_bank == read_bank);
+  assign read_success = read_enable && !read_lost;
+
+  always_ff @(posedge loader_clk) begin
+    if (!reset_n) begin
+      read_enable <= 1'b0;
+      fetch_active <= 1'b0;
+    end else if (fill_start) begin
+      read_enable <= fill_read;
+      fetch_active <= fill_read && (fill_first_word != fill_last_word);
+    end else if (read_lost) begin
+      read_enable <= 1'b1;
+    end else if (read_success) begin
+      read_enable <= 1'b0;
+    end else if (fetch_active) begin
+      read_enable <= 1'b1;
+      fetch_active <= (read_word + 3'd1 != fetch_last_word);
+    end
+  end
+
+  always_ff @(posedge loader_clk) begin
+    if (fill_start) begin
+      read_set <= fill_set;
+      read_bank <= fill_bank;
+      read_address <= fill_address;
+      read_word <= fill_first_word;
+      fetch_last_word <= fill_last_word;
+      fetch_last_slots <= fill_last_slots;
+      fetch_own_row <= fill_own_row;
+      fetch_offset <= fill_offset;
+    end else if (!read_enable && fetch_active) begin
+      read_address <= read_address + 8'd1;
+      read_word <= read_word + 3'd1;
+    end
+  end
+
+  // Follow the read to the cycle its data returns
+  always_ff @(posedge loader_clk) begin
+    if (!reset_n) begin
+      return_valid <= 1'b0;
+    end else begin
+      return_valid <= read_success;
+    end
+  end
+
+  always_ff @(posedge loader_clk) begin
+    return_word <= read_word;
+    return_set <= read_set;
+    return_bank <= read_bank;
+  end
+
+  // Mask the columns past the panel's last one
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      slot_mask[slot] = (return_word != fetch_last_word) || (fetch_last_slots == 3'd0)
+                     || (slot < int'(fetch_last_slots));
+    end
+  end
+
+  always_comb begin
+    code_selected = code_read_data[return_set][return_bank];
+    for (int slot = 0; slot < 8; slot++) begin
+      code_selected[16*slot +: 16] &= {16{slot_mask[slot]}};
+    end
+  end
+
+  // Capture the words in the cycle after the read
+  always_ff @(posedge loader_clk) begin
+    if (!reset_n) begin
+      word_valid <= 1'b0;
+      second_half <= 1'b0;
+    end else begin
+      word_valid <= return_valid;
+      second_half <= word_valid;
+    end
+  end
+
+  always_ff @(posedge loader_clk) begin
+    if (return_valid) begin
+      code_word <= code_selected;
+      gain_word <= gain_read_data[return_bank];
+      word_index <= return_word;
+      word_own_row <= fetch_own_row;
+      word_offset <= fetch_offset;
+    end
+  end
+
+  // Multiply four codes by their gains in each half of the word
+  assign code_half = second_half ? code_word[127:64] : code_word[63:0];
+  assign gain_half = second_half ? gain_word[127:64] : gain_word[63:0];
+
+  always_ff @(posedge loader_clk) begin
+    if (!reset_n) begin
+      light_valid <= 1'b0;
+    end else begin
+      light_valid <= word_valid || second_half;
+    end
+  end
+
+  always_ff @(posedge loader_clk) begin
+    light_word <= word_index;
+    light_half <= second_half;
+  end
+
+  for (genvar slot = 0; slot < 4; slot++) begin : multiplier
+    logic [15:0]       code;
+    logic [15:0]       gain;
+    logic [15:0][31:0] partial_products;
+    logic [31:0]       reduced_sum;
+    logic [31:0]       reduced_carry;
+    logic [31:0]       partial_sum;
+    logic [31:0]       partial_carry;
+    // Bits 14:0 are the fraction that the shift drops
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0]       product;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign code = code_half[16*slot +: 16];
+    assign gain = gain_half[16*slot +: 16];
+
+    for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : partial
+      assign partial_products[bit_index] = {16'b0, code & {16{gain[bit_index]}}} << bit_index;
+    end
+
+    ldc_compressor_tree #(
+      .ROWS(16),
+      .WIDTH(32)
+    ) u_tree (
+      .rows(partial_products),
+      .sum(reduced_sum),
+      .carry(reduced_carry)
+    );
+
+    always_ff @(posedge loader_clk) begin
+      partial_sum <= reduced_sum;
+      partial_carry <= reduced_carry;
+    end
+
+    // Saturate the gain-scaled code to 16 bits
+    assign product = partial_sum + partial_carry;
+    assign light[slot] = product[31] ? 16'hFFFF : product[30:15];
+  end
+
+  // Delay the kernel-row strobe to the window load
+  // The copies each drive one slice of eight shadow and window entries.
+  always_ff @(posedge loader_clk) begin
+    if (!reset_n) begin
+      start_delay <= '0;
+      load_copy <= '0;
+    end else begin
+      start_delay <= {start_delay[0], fill_start};
+      load_copy <= {SEGMENT_WORDS{start_delay[1]}};
+    end
+  end
+
+  // Keep the offset of the segment that the next load takes
+  always_ff @(posedge loader_clk) begin
+    if (fill_start) begin
+      pending_offset <= fill_offset;
+      load_offset <= pending_offset;
+    end
+  end
+
+  // Fill the shadow, clearing it when the window takes it
+  for (genvar entry = 0; entry < SHADOW_ENTRIES; entry++) begin : shadow_entry
+    always_ff @(posedge loader_clk) begin
+      if (light_valid && light_word == 3'(entry / 8) && light_half == 1'((entry % 8) / 4)) begin
+        shadow[entry] <= light[entry % 4];
+      end else if (load_copy[entry / 8]) begin
+        shadow[entry] <= '0;
+      end
+    end
+  end
+
+  // Load the window from the shadow, else shift it by one
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : window_entry
+    logic [15:0] loaded;
+    logic [15:0] shifted;
+
+    assign loaded = load_offset ? shadow[entry + 1 + OFFSET_MAX] : shadow[entry + 1];
+
+    if (entry + 1 < ENTRIES) begin : inner
+      assign shifted = window[entry + 1];
+    end else begin : outer
+      assign shifted = '0;
+    end
+
+    always_ff @(posedge window_clk) begin
+      if (load_copy[entry / 8]) begin
+        window[entry] <= loaded;
+      end else begin
+        window[entry] <= shifted;
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : lane_entry
+    assign window_lanes[lane] = window[lane];
+  end
+
+  // Keep the group's old codes while its own row is read
+  for (genvar lane = 0; lane < LANES; lane++) begin : old_code
+    localparam int WORD_PLAIN = (lane + 8) / 8;
+    localparam int SLOT_PLAIN = lane % 8;
+    localparam int WORD_OFFSET = (lane + 8 + OFFSET_MAX) / 8;
+    localparam int SLOT_OFFSET = (lane + OFFSET_MAX) % 8;
+
+    logic [2:0] source_word;
+    logic [2:0] source_slot;
+
+    assign source_word = word_offset ? 3'(WORD_OFFSET) : 3'(WORD_PLAIN);
+    assign source_slot = word_offset ? 3'(SLOT_OFFSET) : 3'(SLOT_PLAIN);
+
+    always_ff @(posedge loader_clk) begin
+      if (fill_start && fill_own_row) begin
+        old_codes[lane] <= '0;
+      end else if (word_valid && word_own_row && word_index == source_word) begin
+        old_codes[lane] <= code_word[16*source_slot +: 16];
+      end
+    end
+  end
+
+endmodule
