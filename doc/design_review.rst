@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again
+later by reading the plan alone. Each row below is a case that failed on the
+plan as first written, the fix that the specification now carries, and the
+bench run (``+test=NAME``) or flow run that shows it. Severity S marks a case
+that gives wrong output, a hang or a failed target, and M one that costs
+margin or throughput.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 4 35 30 25
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - S
+     - Frames sent back to back: the next frame's targets were written while
+       a solve still read them, so a frame could be solved on its successor's
+       targets. On a panel of 18 rows or fewer, the ingest and the drive update
+       also met on one targets macro.
+     - The ingest stops after a frame's last zone and resumes only once that
+       frame's solve has written back its last update pass.
+     - ``frames`` (three frames back to back, on a small panel and on 96 x 18)
+   * - R2
+     - S
+     - A synchronously reset handshake output stays high for a cycle or more
+       after the reset is asserted, so a beat is accepted into a FIFO that is
+       then cleared, or a beat leaves that the sink then sees twice.
+     - ``stats_ready``, ``pred_valid``, ``drive_valid`` and ``apb_pready`` are
+       gated directly by the asynchronously asserted synchronizer outputs.
+     - ``reset_sweep`` and ``reset_alone``, with a bench assertion that no
+       transfer completes while the logic behind its port is in reset
+   * - R3
+     - S
+     - After a core reset alone, the core returned to the reset panel size
+       while the registers read a smaller committed one, and waited forever
+       for a zone that never came.
+     - The APB bank re-sends the committed set after a core reset and sets
+       ``STATUS.RESTORED``.
+     - ``reset_alone``
+   * - R4
+     - S
+     - After the panel grows, the first pass read codes of zones that were
+       never written, so the result depended on the memory's power-up state.
+     - Every applied commit marks the codes invalid, and the first pass reads
+       zero codes.
+     - ``commit`` (panel grows between frames); gate-level runs from random
+       and all-ones starts
+   * - R5
+     - S
+     - After power-up the window kept its power-up contents and the first
+       group multiplied stale light; gated registers missed the reset.
+     - Clock-gate enables include the synchronized reset, and every solve
+       begins with a priming kernel row.
+     - Gate-level runs of every test from random and all-ones starts; the
+       four-state reset simulation
+   * - R6
+     - S
+     - The last group of a pass was written back after the code sets had
+       swapped, so it went to the wrong set, and its drive beats could be
+       lost.
+     - Each group carries a tag fixed at its start, and the drive update acts
+       only on the tag.
+     - ``workload`` (every beat of a full panel against the reference model)
+   * - R7
+     - S
+     - A sink stalled during the last update pass: the room check at a group's
+       start did not see the group in flight, and its beats overflowed the
+       buffer.
+     - Each stream keeps a credit count, charged at the group's start and
+       returned as beats leave.
+     - ``stalls``
+   * - R8
+     - S
+     - The 52% utilization gave a box too narrow for thirteen upright macros
+       with their channels and the west gap.
+     - The weight table moves to the left arm; the row holds twelve macros and
+       six channels, and the box is checked against the row's width.
+     - Flow run ``place`` and the floorplan check
+   * - R9
+     - S
+     - A clock-path transition limit of 60 ps met at the typical corner fails
+       at the slow one.
+     - The constraints set no clock-path transition limit; the 60 ps clock-pin
+       slew at the typical corner is the budget.
+     - Clock-tree run, clock-pin slew from the sign-off run
+   * - R10
+     - M
+     - A commit that waits for idle could hold ``apb_pready`` low for a whole
+       solve or forever.
+     - The commit is posted and applied between solves; a config write while
+       it is pending ends with an error.
+     - ``commit``
+   * - R11
+     - M
+     - A window reloaded after its 15th shift makes kernel rows 16 cycles long,
+       7% slower.
+     - One parallel load and 14 shifts per kernel row.
+     - ``workload`` (``FIGURE solve_cycles``)
+   * - R12
+     - M
+     - SRAM-input hold buffers and scan hold repair were missing from the cell,
+       area and channel budgets.
+     - The budgets carry about 10,000 repair cells, and each channel keeps room
+       for the buffers.
+     - Placement and clock-tree runs (cell count and channel density)
+   * - R13
+     - M
+     - A pixel-side FIFO of 8 x 64 bits with its pointers exceeds one scan
+       chain of 500 flip-flops.
+     - The FIFO stores bits 45:0 only.
+     - Scan stitching report and the floorplan check (chain lengths)
+   * - R14
+     - S
+     - On an odd width (W = 95 at 16 lanes) beats span two rows; charging
+       whole beats per group lost one credit every two rows until the solver
+       hung.
+     - A group is charged only for the beats that it completes, plus the
+       padded last beat of the frame.
+     - ``stalls`` (W = 95) and ``panels``
+   * - R15
+     - S
+     - A frame ingested under one configuration, or cut by a reset, was later
+       solved as complete with missing or stale targets.
+     - Applying a commit, or a reset of either FIFO side, discards every frame
+       not yet started, and the ingest drops beats until zone (0, 0).
+     - ``commit`` and ``reset_alone``
+   * - R16
+     - S
+     - Nothing held off solves while software loaded the tables, so the first
+       solve ran on uninitialized gains and weights.
+     - A ``RUN`` bit in the committed configuration, reset to 0, gates every
+       solve start.
+     - ``commit`` and ``apb``
+   * - R17
+     - S
+     - An asynchronously asserted reset reaching synchronous-reset logic near a
+       clock edge could corrupt a retained table word.
+     - Two more flip-flops after each reset synchronizer give the synchronous
+       reset; the direct output only gates handshake outputs.
+     - ``reset_table``; timing of the reset pipeline in the sign-off run
+   * - R18
+     - S
+     - The commit re-sent after a core reset came from the live registers,
+       which could be half-written.
+     - The APB bank keeps the committed set and re-sends only that.
+     - ``reset_alone``
