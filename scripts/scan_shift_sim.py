@@ -215,7 +215,10 @@ def main():
     write_dut(work, arguments.top, ports, scan_in, scan_out, scan_in_bus, scan_out_bus)
     cycles = max(chain["length"] for chain in chains) + arguments.bits
     build = os.path.join(work, "obj")
+
+    # Compile without C++ optimization, which halves the build of a run this short
     command = ["verilator", "--binary", "--timing", "-j", "2", "--threads", "1", "-O1",
+               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
                "-Wno-PINMISSING", "-Wno-LATCH", "-Wno-TIMESCALEMOD",
                "--x-assign", "unique", "--x-initial", "unique",

@@ -75,7 +75,12 @@ proc scan_next_stage {flop} {
   return [lindex $reached 0]
 }
 
-# Follow a net forward through repeaters that are its only load
+# Tell whether a cell is a plain buffer
+proc scan_is_buffer {inst} {
+  regexp {^(BUF|HB[0-9])} [[$inst getMaster] getName]
+}
+
+# Follow a net forward through buffers that are its only load
 proc scan_follow_forward {net} {
   while {1} {
     set loads {}
@@ -87,22 +92,43 @@ proc scan_follow_forward {net} {
     if {[llength $loads] != 1 || [llength [$net getBTerms]] > 1} {
       return $net
     }
-    set repeater [[lindex $loads 0] getInst]
-    if {![scan_is_repeater $repeater] || [[$repeater getFirstOutput] getNet] eq "NULL"} {
+    set buffer [[lindex $loads 0] getInst]
+    if {![scan_is_buffer $buffer] || [[$buffer getFirstOutput] getNet] eq "NULL"} {
       return $net
     }
-    set net [[$repeater getFirstOutput] getNet]
+    set net [[$buffer getFirstOutput] getNet]
   }
 }
 
-# Find the input pin of a repeater
-proc scan_repeater_input {repeater} {
-  foreach iterm [$repeater getITerms] {
+# Find the input pin of a buffer
+proc scan_buffer_input {buffer} {
+  foreach iterm [$buffer getITerms] {
     if {[$iterm isInputSignal]} {
       return $iterm
     }
   }
-  error "scan: [$repeater getName] has no input"
+  error "scan: [$buffer getName] has no input"
+}
+
+# Tell whether a net reaches a port through buffers alone
+proc scan_reaches_port {net port} {
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[lsearch -exact [$net getBTerms] $port] >= 0} {
+      return 1
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [scan_is_buffer [$iterm getInst]]} {
+        set output [[$iterm getInst] getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return 0
 }
 
 # Find bit k of a scan port, whether the netlist kept the bus or split it
@@ -289,7 +315,7 @@ foreach entry $chains {
   }
 
   # Move the output from its constant to the chain's last flop.
-  # Repeaters that buffer the constant stay, and an unused tie cell goes.
+  # Buffers between the constant and the port stay, and an unused tie cell goes.
   set sink $output_port
   set old_net [$output_port getNet]
   while {$old_net ne "NULL"} {
@@ -297,11 +323,11 @@ foreach entry $chains {
     if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
       break
     }
-    set repeater [$driver getInst]
-    if {![scan_is_repeater $repeater] || [$old_net getITermCount] != 1 || [$old_net getBTermCount] != 1} {
-      error "scan_stitch: scan_out\[$index\] is driven by [$repeater getName], not by a constant"
+    set buffer [$driver getInst]
+    if {![scan_is_buffer $buffer] || [$old_net getITermCount] != 1 || [$old_net getBTermCount] != 1} {
+      error "scan_stitch: scan_out\[$index\] is driven by [$buffer getName], not by a constant"
     }
-    set sink [scan_repeater_input $repeater]
+    set sink [scan_buffer_input $buffer]
     set old_net [$sink getNet]
   }
   $sink disconnect
@@ -375,24 +401,7 @@ foreach entry $chains {
   if {[llength $chain] > $max_chain_length} {
     error "scan_stitch: chain $index holds [llength $chain] flip-flops"
   }
-  set reached 0
-  while {!$reached} {
-    if {[lsearch -exact [$net getBTerms] $output_port] >= 0} {
-      set reached 1
-      break
-    }
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [scan_is_repeater [$iterm getInst]]} {
-        set next [[[$iterm getInst] getFirstOutput] getNet]
-      }
-    }
-    if {$next eq "" || $next eq "NULL"} {
-      break
-    }
-    set net $next
-  }
-  if {!$reached} {
+  if {![scan_reaches_port $net $output_port]} {
     error "scan_stitch: chain $index does not reach scan_out\[$index\]"
   }
   incr index

@@ -61,7 +61,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Replace each DFFHQN by the SDFH of the same drive and threshold
+# Replace each DFFHQN by the SDFH of the same drive and threshold.
+# Read the SDC after this step, because constraints on a replaced flop's pins go with the old cell.
 set swap_count 0
 array set domain_count {}
 array set master_count {}
