@@ -146,15 +146,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set max_chain_length 500
 
-# Mark the synchronizer flip-flops.
-# Flattening can give a synchronizer's last stage its parent's net name, so only
-# the stages that feed another are found by name, and their next stage by tracing.
-set synchronizer_pattern {(^|\.)u_(reset_[A-Za-z0-9_]*|[A-Za-z0-9_]*sync[A-Za-z0-9_]*)\.}
-set synchronizers {}
+# Find the first stages of the synchronizers (ldc_sync and the delay of ldc_reset_sync).
+# Flattening can give a last stage its parent's net name, so only first stages are
+# found by name, and the stage after each by tracing.
+set first_stage_pattern {(^|\.)u_([A-Za-z0-9_]*sync[A-Za-z0-9_]*\.first_stage|reset_[A-Za-z0-9_]*\.delay_stage_n)(\\?\[|\$|$)}
+set first_stages {}
 foreach inst [$block getInsts] {
   if {[regexp {^SDFHx[1-4]_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName]]
-      && [regexp $synchronizer_pattern [$inst getName]]} {
-    lappend synchronizers $inst
+      && [regexp $first_stage_pattern [$inst getName]]} {
+    lappend first_stages $inst
   }
 }
 
@@ -176,21 +176,25 @@ if {$flop_total == 0} {
   error "scan_stitch: the design has no scan flip-flops"
 }
 
-# Pair each synchronizer stage with the flop it feeds
+# Pair each first stage with the flop it feeds
 array set next_stage {}
 array set has_previous {}
-foreach flop $synchronizers {
+foreach flop $first_stages {
+  set name [$flop getName]
   set next [scan_next_stage $flop]
-  if {$next eq "" || [info exists has_previous([$next getName])]} {
-    continue
+  if {$next eq ""} {
+    error "scan_stitch: the synchronizer stage $name does not feed exactly one flop"
+  }
+  if {[info exists has_previous([$next getName])]} {
+    error "scan_stitch: [$next getName] follows two synchronizer stages"
   }
   if {[scan_clock_port [[$flop findITerm CLK] getNet]] ne [scan_clock_port [[$next findITerm CLK] getNet]]} {
-    continue
+    error "scan_stitch: the synchronizer stage $name feeds [$next getName] on another clock"
   }
-  set next_stage([$flop getName]) $next
+  set next_stage($name) $next
   set has_previous([$next getName]) 1
 }
-puts "scan_stitch: [llength $synchronizers] synchronizer flip-flops, [array size next_stage] of them kept beside the stage they feed"
+puts "scan_stitch: [llength $first_stages] synchronizer first stages, each kept beside the stage it feeds"
 
 # Group the flip-flops into units that a chain never splits
 array set domain_units {}
