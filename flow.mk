@@ -4,9 +4,6 @@ FLOW_BUILD := build/flow/kanawha_ldc
 PLATFORM_BUILD := build/platform
 OPENROAD := openroad -no_init -exit
 YOSYS := yosys
-FLOW_PYTHON ?= $(PYTHON_EXE)
-ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
-IMAGE_LEFS := $(abspath $(PLATFORM_BUILD))/asap7_tech_7m.lef $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram_256x64.lef
 
 # Run an OpenROAD script into a log, print the log without its LEF lines and keep the script's status
 run_openroad = $(OPENROAD) $(1) > $(2) 2>&1; status=$$?; grep -v '^\[INFO ODB' $(2); exit $$status
@@ -33,7 +30,7 @@ PDN_STAMP := $(FLOW_BUILD)/pdn.$(PDN_HASH)
 GLOBAL_PLACE_STAMP := $(FLOW_BUILD)/global_place.$(PLACE_HASH)
 PLACE_STAMP := $(FLOW_BUILD)/place.$(PLACE_HASH)
 
-.PHONY: platform synth floorplan pdn place flow-ci floorplan-check strap-occupancy test-check-floorplan
+.PHONY: platform synth floorplan pdn place flow-ci floorplan-check strap-occupancy test-floorplan-check test-check-ci
 
 platform: $(PLATFORM_STAMP)
 synth: $(SYNTH_STAMP)
@@ -68,7 +65,7 @@ $(PDN_STAMP): | $(FLOORPLAN_STAMP)
 
 $(GLOBAL_PLACE_STAMP): | $(PDN_STAMP)
 	rm -f $(FLOW_BUILD)/global_place.[0-9a-f]*
-	STOP_AFTER_GLOBAL_PLACE=1 $(OPENROAD) flow/kanawha_ldc/place.tcl > $(FLOW_BUILD)/global_place.log 2>&1 || (tail -20 $(FLOW_BUILD)/global_place.log; exit 1)
+	PLACE_GLOBAL_ONLY=1 $(OPENROAD) flow/kanawha_ldc/place.tcl > $(FLOW_BUILD)/global_place.log 2>&1 || (tail -20 $(FLOW_BUILD)/global_place.log; exit 1)
 	touch $@
 
 $(PLACE_STAMP): | $(PDN_STAMP)
@@ -76,12 +73,12 @@ $(PLACE_STAMP): | $(PDN_STAMP)
 	$(OPENROAD) flow/kanawha_ldc/place.tcl > $(FLOW_BUILD)/place.log 2>&1 || (tail -20 $(FLOW_BUILD)/place.log; exit 1)
 	cat $(FLOW_BUILD)/place/timing_summary.rpt $(FLOW_BUILD)/place/utilization.rpt
 	export CHECK_ODB=$(FLOW_BUILD)/place.odb; $(call run_openroad,scripts/check_floorplan.tcl,$(FLOW_BUILD)/place/check_floorplan.rpt)
-	IMAGE_DEF=$(FLOW_BUILD)/place.def IMAGE_PNG=$(FLOW_BUILD)/place.png IMAGE_LEFS="$(IMAGE_LEFS)" $(FLOW_PYTHON) flow/common/image.py
+	IMAGE_ODB=$(FLOW_BUILD)/place.odb IMAGE_PNG=$(FLOW_BUILD)/place.png openroad -python -exit flow/common/image.py
 	touch $@
 
 # Runs through global placement and fails on an unconstrained endpoint, an unmatched constraint,
 # an illegal macro, an unconnected supply or a floorplan miss
-flow-ci: $(GLOBAL_PLACE_STAMP) test-check-floorplan
+flow-ci: $(GLOBAL_PLACE_STAMP) test-floorplan-check test-check-ci
 	export CHECK_ODB=$(FLOW_BUILD)/global_place.odb; $(call run_openroad,flow/kanawha_ldc/check_ci.tcl,$(FLOW_BUILD)/check_ci.log)
 	export CHECK_ODB=$(FLOW_BUILD)/global_place.odb; $(call run_openroad,scripts/check_floorplan.tcl,$(FLOW_BUILD)/check_floorplan_global.log)
 
@@ -100,3 +97,13 @@ test-floorplan-check: $(FLOORPLAN_STAMP)
 	grep -q '^MISS  notch_pins' $(FLOW_BUILD)/tests/floorplan_bad.log
 	grep -q '^MISS  macro 11' $(FLOW_BUILD)/tests/floorplan_bad.log
 	@echo "test-floorplan-check: the check failed on the bad floorplan as expected"
+
+# The CI checks must fail on a placement with a loose macro and a cell off its supply
+test-check-ci: $(GLOBAL_PLACE_STAMP)
+	mkdir -p $(FLOW_BUILD)/tests
+	$(call run_openroad,tests/cases/ci_bad.tcl,$(FLOW_BUILD)/tests/ci_bad_edit.log)
+	! CHECK_ODB=$(FLOW_BUILD)/tests/ci_bad.odb $(OPENROAD) flow/kanawha_ldc/check_ci.tcl > $(FLOW_BUILD)/tests/ci_bad.log 2>&1
+	grep '^check_ci' $(FLOW_BUILD)/tests/ci_bad.log
+	grep -q '^check_ci: unconnected supply pins 1 ' $(FLOW_BUILD)/tests/ci_bad.log
+	grep -q '^check_ci: illegal macros 1 ' $(FLOW_BUILD)/tests/ci_bad.log
+	@echo "test-check-ci: the checks failed on the bad placement as expected"

@@ -22,30 +22,34 @@ source $derived_dir/fastroute.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 
+# Stop after a placement driven by routability alone for CI, which skips the timing-driven repairs and takes a fraction of the time.
+if {[info exists ::env(PLACE_GLOBAL_ONLY)] && $::env(PLACE_GLOBAL_ONLY)} {
+  global_placement -routability_driven -density $place_density
+  write_db $build_dir/global_place.odb
+  exit
+}
+
 # Place globally, driven by timing and routability
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 report_worst_slack -max
-write_db $build_dir/global_place.odb
-if {[info exists ::env(STOP_AFTER_GLOBAL_PLACE)] && $::env(STOP_AFTER_GLOBAL_PLACE)} {
-  exit
-}
 
 # Repair slew, capacitance and fanout, then timing
 repair_design
 repair_timing -setup -repair_tns 100
+repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
 # Report timing at SS, utilization and congestion
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $out_dir/timing_worst.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out_dir/timing_setup.rpt
 report_worst_slack -max > $out_dir/timing_summary.rpt
 report_tns >> $out_dir/timing_summary.rpt
 report_worst_slack -min >> $out_dir/timing_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
-report_design_area > $out_dir/utilization.rpt
+tee -file $out_dir/utilization.rpt {report_design_area}
 global_route -allow_congestion -congestion_report_file $out_dir/congestion.rpt -verbose
 write_db $build_dir/place.odb
-write_def $build_dir/place.def

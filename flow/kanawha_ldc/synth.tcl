@@ -54,7 +54,11 @@ insbuf -buf {*}$buffer_cell
 
 # Check and report
 check -assert -mapped
-tee -q -o $out_dir/stat_full.txt stat {*}$liberty_args
+set stat_args {}
+foreach file [corner_libs SS] {
+  lappend stat_args -liberty $file
+}
+tee -q -o $out_dir/stat_full.txt stat {*}$stat_args
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v
 
 # Count cells by kind and Vt
@@ -71,6 +75,9 @@ while {[gets $report line] >= 0} {
   }
   if {![regexp {_ASAP7_75t_(L|R|SL)$} $cell -> tag]} {
     continue
+  }
+  if {![string is double -strict $cell_area]} {
+    error "no area for $cell in $out_dir/stat_full.txt"
   }
   incr count(total) $number
   incr count($tag) $number
