@@ -5,7 +5,7 @@ This document gives everything that can be seen at the ports and registers of
 ``kanawha_ldc``. It is written so that you can verify the block from it alone.
 Numbers are unsigned unless a field is called signed. ``W`` and ``H`` are the
 committed panel width and height, and ``LANES`` is the number of lanes of the
-light-spread array (16 in this release).
+light-spread array (12 in this release).
 
 Ports
 -----
@@ -271,10 +271,10 @@ codes of the last update pass.
 A pass takes ``H * ceil(W / LANES) * 225`` clk_core cycles, and passes follow
 each other with no gap. A solve adds one kernel row of 15 cycles at its start
 and the write-back of the last group at its end. On the full panel with eight
-iterations, the time from the acceptance of a frame's last statistics beat to
-the acceptance of the last drive beat is 8 x 72,900 cycles plus at most a few
-hundred cycles with always-ready sinks, and the specification's limit is
-891,000 cycles.
+iterations, a pass takes 97,200 cycles at 12 lanes, and the time from the
+acceptance of a frame's last statistics beat to the acceptance of the last
+drive beat is 8 x 97,200 = 777,600 cycles plus at most a few hundred cycles
+with always-ready sinks. The specification's limit is 891,000 cycles.
 
 The kernel weights of each class must sum to less than 1.0, so that the 32-bit
 sum cannot wrap. Software must keep this rule; the block does not check it.

@@ -630,11 +630,12 @@ Budgets
    * - Budget
      - Figure
    * - Solve time
-     - 8 passes of 72,900 cycles is 583,200 cycles at 16 lanes (777,600 at 12),
+     - 8 passes of 97,200 cycles is 777,600 cycles at 12 lanes (583,200 at 16),
        plus 15 priming cycles and the last write-back. The limit is 891,000
        cycles (1.0 ms) from the last statistic to the last drive code. If the
        frame completes while the previous solve's prediction pass runs, the
-       solve waits up to one more pass, 656,100 cycles at 16 lanes.
+       solve waits up to one more pass, 874,800 cycles in all at 12 lanes,
+       which still meets the limit with 16,200 cycles to spare.
    * - Write-back
      - The last code of a group is written within ``8 + LANES`` cycles of the
        group's last product
