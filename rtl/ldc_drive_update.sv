@@ -54,6 +54,7 @@ module ldc_drive_update #(
   logic [127:0] target_word;
 
   logic                       walk_active;
+  (* keep *) logic            walk_shift;
   logic [LANE_BITS-1:0]       walk_lane;
   logic [2:0]                 head_slot;
   logic [LANES-1:0][15:0]     predicted_queue;
@@ -81,8 +82,8 @@ module ldc_drive_update #(
 
   logic                 correction_valid;
   logic                 correction_last;
-  logic [LANE_BITS-1:0] correction_lane;
   logic signed [20:0]   correction;
+  logic [15:0]          old_code;
 
   logic                 total_valid;
   logic                 total_last;
@@ -141,13 +142,13 @@ module ldc_drive_update #(
   always_ff @(posedge clk) begin
     if (target_returning) begin
       target_word <= (target_first && group_offset) ? {64'b0, target_read_data[127:64]} : target_read_data;
-    end else if (walk_active) begin
+    end else if (walk_shift) begin
       target_word <= {16'b0, target_word[127:16]};
     end
   end
 
   // Walk the lanes one a cycle from the captured sums
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (!reset_n) begin
       walk_active <= 1'b0;
     end else if (sums_valid) begin
@@ -157,14 +158,32 @@ module ldc_drive_update #(
     end
   end
 
+  // Keep a copy of the walk flag for the target word
+  (* keep *) always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      walk_shift <= 1'b0;
+    end else if (sums_valid) begin
+      walk_shift <= 1'b1;
+    end else if (walk_lane == LANE_BITS'(LANES - 1)) begin
+      walk_shift <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (sums_valid) begin
       walk_lane <= '0;
       head_slot <= {group_offset, 2'b00};
-      predicted_queue <= predicted;
     end else if (walk_active) begin
       walk_lane <= walk_lane + 1'b1;
       head_slot <= head_slot + 3'd1;
+    end
+  end
+
+  // Shift the sums on every cycle after the capture, since none is kept
+  always_ff @(posedge clk) begin
+    if (sums_valid) begin
+      predicted_queue <= predicted;
+    end else begin
       predicted_queue <= {16'b0, predicted_queue[LANES-1:1]};
     end
   end
@@ -245,7 +264,7 @@ module ldc_drive_update #(
   always_ff @(posedge clk) begin
     correction <= signed'(scaled_product[32:12]);
     correction_last <= scaled_last;
-    correction_lane <= scaled_lane;
+    old_code <= old_codes[scaled_lane];
   end
 
   // Add the correction to the old code
@@ -258,7 +277,7 @@ module ldc_drive_update #(
   end
 
   always_ff @(posedge clk) begin
-    total <= signed'({6'b0, old_codes[correction_lane]}) + 22'(correction);
+    total <= signed'({6'b0, old_code}) + 22'(correction);
     total_last <= correction_last;
   end
 

@@ -48,7 +48,7 @@ module ldc_spread_array #(
     );
 
     // Copy the first-product strobe for the four lanes
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
       if (!reset_n) begin
         first_copy <= 1'b0;
       end else begin

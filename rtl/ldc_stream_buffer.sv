@@ -22,7 +22,8 @@ module ldc_stream_buffer #(
 
   logic [WIDTH-1:0]        store [STORE];
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
+  logic [STORE-1:0]        read_select;
+  logic [WIDTH-1:0]        store_head;
   logic [COUNT_BITS-1:0]   count;
   logic                    head_valid;
   logic                    transfer;
@@ -40,6 +41,16 @@ module ldc_stream_buffer #(
   assign bypass = head_load && (count == '0) && push;
   assign store_push = push && !bypass;
 
+  // Select the oldest stored beat
+  // The read pointer is one-hot, so the select is an AND-OR with no decoder
+  // in the path to the output register.
+  always_comb begin
+    store_head = '0;
+    for (int entry = 0; entry < STORE; entry++) begin
+      store_head |= store[entry] & {WIDTH{read_select[entry]}};
+    end
+  end
+
   // Refill the output register
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -47,7 +58,7 @@ module ldc_stream_buffer #(
       out_data <= '0;
     end else if (take_store) begin
       head_valid <= 1'b1;
-      out_data <= store[read_pointer];
+      out_data <= store_head;
     end else if (bypass) begin
       head_valid <= 1'b1;
       out_data <= push_data;
@@ -66,14 +77,14 @@ module ldc_stream_buffer #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_select <= STORE'(1);
       count <= '0;
     end else begin
       if (store_push) begin
         write_pointer <= (write_pointer == POINTER_BITS'(STORE - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (take_store) begin
-        read_pointer <= (read_pointer == POINTER_BITS'(STORE - 1)) ? '0 : read_pointer + 1'b1;
+        read_select <= {read_select[STORE-2:0], read_select[STORE-1]};
       end
       count <= count + COUNT_BITS'(store_push) - COUNT_BITS'(take_store);
     end

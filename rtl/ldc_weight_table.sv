@@ -78,7 +78,7 @@ module ldc_weight_table #(
   for (genvar quad = 0; quad < QUADS; quad++) begin : copy
     (* keep *) logic [15:0] weight_copy;
 
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
       weight_copy <= word[16*slot_held +: 16];
     end
 

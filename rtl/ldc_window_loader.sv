@@ -50,10 +50,11 @@ module ldc_window_loader #(
 
   logic       return_valid;
   logic [2:0] return_word;
-  logic       return_set;
-  logic [1:0] return_bank;
+  logic [5:0] return_code_select;
+  logic [2:0] return_gain_select;
   logic [7:0] slot_mask;
   logic [127:0] code_selected;
+  logic [127:0] gain_selected;
 
   logic         word_valid;
   logic [2:0]   word_index;
@@ -71,7 +72,7 @@ module ldc_window_loader #(
   logic [3:0][15:0] light;
 
   logic [1:0]   start_delay;
-  (* keep *) logic [SEGMENT_WORDS-1:0] load_copy;
+  logic [SEGMENT_WORDS-1:0] load_copy;
   logic         pending_offset;
   logic         load_offset;
 
@@ -151,8 +152,8 @@ module ldc_window_loader #(
 
   always_ff @(posedge loader_clk) begin
     return_word <= read_word;
-    return_set <= read_set;
-    return_bank <= read_bank;
+    return_code_select <= 6'b000001 << (3 * read_set + read_bank);
+    return_gain_select <= 3'b001 << read_bank;
   end
 
   // Mask the columns past the panel's last one
@@ -163,10 +164,23 @@ module ldc_window_loader #(
     end
   end
 
+  // Select the macro read, with one-hot selects to keep the path short
   always_comb begin
-    code_selected = code_read_data[return_set][return_bank];
+    code_selected = '0;
+    for (int set = 0; set < 2; set++) begin
+      for (int bank = 0; bank < 3; bank++) begin
+        code_selected |= code_read_data[set][bank] & {128{return_code_select[3*set+bank]}};
+      end
+    end
     for (int slot = 0; slot < 8; slot++) begin
       code_selected[16*slot +: 16] &= {16{slot_mask[slot]}};
+    end
+  end
+
+  always_comb begin
+    gain_selected = '0;
+    for (int bank = 0; bank < 3; bank++) begin
+      gain_selected |= gain_read_data[bank] & {128{return_gain_select[bank]}};
     end
   end
 
@@ -183,17 +197,28 @@ module ldc_window_loader #(
 
   always_ff @(posedge loader_clk) begin
     if (return_valid) begin
-      code_word <= code_selected;
-      gain_word <= gain_read_data[return_bank];
       word_index <= return_word;
       word_own_row <= fetch_own_row;
       word_offset <= fetch_offset;
     end
   end
 
+  // Move the upper half of the words down after the lower half
+  // The multipliers then always take the low half, and the half select stays
+  // out of their path.
+  always_ff @(posedge loader_clk) begin
+    if (return_valid) begin
+      code_word <= code_selected;
+      gain_word <= gain_selected;
+    end else if (word_valid) begin
+      code_word <= {64'b0, code_word[127:64]};
+      gain_word <= {64'b0, gain_word[127:64]};
+    end
+  end
+
   // Multiply four codes by their gains in each half of the word
-  assign code_half = second_half ? code_word[127:64] : code_word[63:0];
-  assign gain_half = second_half ? gain_word[127:64] : gain_word[63:0];
+  assign code_half = code_word[63:0];
+  assign gain_half = gain_word[63:0];
 
   always_ff @(posedge loader_clk) begin
     if (!reset_n) begin
@@ -248,15 +273,27 @@ module ldc_window_loader #(
   end
 
   // Delay the kernel-row strobe to the window load
-  // The copies each drive one slice of eight shadow and window entries.
   always_ff @(posedge loader_clk) begin
     if (!reset_n) begin
       start_delay <= '0;
-      load_copy <= '0;
     end else begin
       start_delay <= {start_delay[0], fill_start};
-      load_copy <= {SEGMENT_WORDS{start_delay[1]}};
     end
+  end
+
+  // Copy it for each slice of eight shadow and window entries
+  for (genvar slice = 0; slice < SEGMENT_WORDS; slice++) begin : load_slice
+    (* keep *) logic load;
+
+    (* keep *) always_ff @(posedge loader_clk) begin
+      if (!reset_n) begin
+        load <= 1'b0;
+      end else begin
+        load <= start_delay[1];
+      end
+    end
+
+    assign load_copy[slice] = load;
   end
 
   // Keep the offset of the segment that the next load takes
