@@ -91,8 +91,8 @@ module ldc_sequencer #(
     logic [7:0]        base;
   } location_t;
 
-  localparam location_t KERNEL_TOP = '{row: -8'sd7, bank: 2'd0, index: 5'd0, base: 8'd0};
-  localparam location_t PANEL_TOP = '{row: 8'sd0, bank: 2'd0, index: 5'd0, base: 8'd0};
+  localparam location_t KERNEL_TOP = {-8'sd7, 2'd0, 5'd0, 8'd0};
+  localparam location_t PANEL_TOP = {8'sd0, 2'd0, 5'd0, 8'd0};
 
   typedef enum logic [2:0] {
     IDLE,

@@ -53,6 +53,7 @@ module ldc_window_loader #(
   logic [5:0] return_code_select;
   logic [2:0] return_gain_select;
   logic [7:0] slot_mask;
+  logic [127:0] code_candidate [6];
   logic [127:0] code_selected;
   logic [127:0] gain_selected;
 
@@ -165,12 +166,16 @@ module ldc_window_loader #(
   end
 
   // Select the macro read, with one-hot selects to keep the path short
+  for (genvar set = 0; set < 2; set++) begin : code_set
+    for (genvar bank = 0; bank < 3; bank++) begin : code_bank
+      assign code_candidate[3*set+bank] = code_read_data[set][bank] & {128{return_code_select[3*set+bank]}};
+    end
+  end
+
   always_comb begin
     code_selected = '0;
-    for (int set = 0; set < 2; set++) begin
-      for (int bank = 0; bank < 3; bank++) begin
-        code_selected |= code_read_data[set][bank] & {128{return_code_select[3*set+bank]}};
-      end
+    for (int macro = 0; macro < 6; macro++) begin
+      code_selected |= code_candidate[macro];
     end
     for (int slot = 0; slot < 8; slot++) begin
       code_selected[16*slot +: 16] &= {16{slot_mask[slot]}};
