@@ -21,8 +21,9 @@ module ldc_spread_array #(
   logic [7:0] last_delay;
 
   // Delay the group strobes to the accumulator stage
-  // The sequencer's strobes lead the lane operands by five cycles (weight
-  // memory and window), and the accumulator by seven more.
+  // A product reaches the accumulator seven cycles after the sequencer's
+  // strobe: three through the weight memory, two through the copy and operand
+  // registers and two through the multiplier.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       first_delay <= '0;

@@ -96,15 +96,14 @@ module ldc_window_loader #(
   );
 
   // Issue one read every other cycle
-  // A fill starts in the cycle after the kernel-row strobe, three cycles
-  // before the window takes the previous segment and clears the shadow, and
-  // the window takes this segment 18 cycles after that. A read issued at edge
-  // e writes the shadow at edges e + 4 and e + 5, so the last of five reads
-  // lands at edge 14 of the 18 and four reads can be lost to code writes on
-  // the same macro, which go first. One group writes at most three words, all
-  // within 8 + LANES cycles of its end, so no more than three are lost. In
-  // practice none is: a pass reads the set that the previous pass wrote no
-  // earlier than 90 cycles after its start.
+  // With the fill strobe in cycle t, the shadow clears at edge t + 4 and the
+  // window takes it at edge t + 19. A read issued at edge e writes the shadow
+  // at edges e + 4 and e + 5, and reads start at edge t + 1, so the fifth word
+  // lands at edge t + 14. A code write to the same macro goes first and
+  // delays the remaining reads by one cycle, so four can be lost. One group
+  // writes at most three words, all within 8 + LANES cycles of its end, so no
+  // more than three are lost. In practice none is, because a pass first reads
+  // the set that the previous pass wrote 90 cycles after its start.
   assign read_lost = read_enable && code_write_enable
                   && (code_write_set == read_set) && (code_write_bank == read_bank);
   assign read_success = read_enable && !read_lost;
