@@ -255,12 +255,12 @@ module kanawha_ldc_tb;
 
   class SolveRecord;
     string name;
-    int width;
+    int width = 0;
     logic [31:0] drive [$];
     logic [63:0] pred [$];
-    int drive_seen;
-    int pred_seen;
-    longint last_drive_cycle;
+    int drive_seen = 0;
+    int pred_seen = 0;
+    longint last_drive_cycle = 0;
   endclass
 
   LdcModel model = new;

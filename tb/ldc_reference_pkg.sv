@@ -133,6 +133,14 @@ package ldc_reference_pkg;
     logic [63:0] pred_beats [$];
     string error;
 
+    // Clear the state explicitly, since a gate-level run may fill variables at random
+    function new();
+      foreach (gain_loaded[i]) gain_loaded[i] = 1'b0;
+      foreach (weight_loaded[i]) weight_loaded[i] = 1'b0;
+      codes_valid = 1'b0;
+      error = "";
+    endfunction
+
     function int gain_of(int y, int x);
       int index;
       index = gain_index(y, x);
