@@ -2,11 +2,11 @@
 
 FLOW_BUILD := build/flow/kanawha_ldc
 PLATFORM_BUILD := build/platform
-OPENROAD := openroad -no_init -exit
+OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys
 
 # Run an OpenROAD script into a log, print the log without its LEF lines and keep the script's status
-run_openroad = $(OPENROAD) $(1) > $(2) 2>&1; status=$$?; grep -v '^\[INFO ODB' $(2); exit $$status
+run_openroad = $(OPENROAD) $(1) > $(2) 2>&1; status=$$?; grep -v -e '^\[INFO ODB' -e '^OpenROAD ' -e '^Features included' $(2); exit $$status
 
 # Each stage stamp is named by a hash of its inputs' content and of the stage before it, so that a stage
 # reruns when what it reads changes and never on a date alone.

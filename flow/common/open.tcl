@@ -12,6 +12,9 @@ proc read_physical {} {
 # Read the slow corner's Liberty
 proc read_timing {} {
   global macro_libs
+
+  # The kit's SIMPLE libraries carry timing groups on output pins, which the timer ignores.
+  suppress_message STA 1212
   foreach lib [concat [corner_libs SS] $macro_libs] {
     read_liberty $lib
   }

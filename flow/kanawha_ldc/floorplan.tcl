@@ -144,6 +144,7 @@ if {[llength $weights] != 1} {
 set spare [expr {$core_right - $core_margin - $row_width}]
 set channel [expr {0.048 * floor(($minimum_channel + $spare / 6) / 0.048) - 0.048}]
 puts [format "  pin channel           %10.2f um" $channel]
+
 # Put every macro pin on an M4 and an M5 track, which for a mirrored macro sit 16.696 um from its origin.
 set track 0.048
 set pin_offset [expr {$macro_width - 0.024}]
@@ -171,13 +172,9 @@ foreach inst [concat $row_macros $weights] {
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 2.16 -halo_width_y 1.08
 
 # Keep the pin channels for hold buffers
-set channel_x [expr {$core_margin + $west_gap + $macro_width}]
-for {set pair 0} {$pair < 6} {incr pair} {
-  set blockage [odb::dbBlockage_create $block \
-    [expr {round($channel_x * $dbu)}] [expr {round($core_margin * $dbu)}] \
-    [expr {round(($channel_x + $channel) * $dbu)}] [expr {round(($core_margin + $macro_height) * $dbu)}]]
+foreach {west east} $row_macros {
+  set blockage [odb::dbBlockage_create $block [[$west getBBox] xMax] [[$west getBBox] yMin] [[$east getBBox] xMin] [[$east getBBox] yMax]]
   $blockage setSoft
-  set channel_x [expr {$channel_x + $channel + 2 * $macro_width}]
 }
 
 # Place the pins beside their logic

@@ -25,6 +25,8 @@ set_dont_use $dont_use
 # Stop after a placement driven by routability alone for CI, which skips the timing-driven repairs and takes a fraction of the time.
 if {[info exists ::env(PLACE_GLOBAL_ONLY)] && $::env(PLACE_GLOBAL_ONLY)} {
   global_placement -routability_driven -density $place_density
+  detailed_placement
+  check_placement -verbose
   write_db $build_dir/global_place.odb
   exit
 }
