@@ -114,7 +114,10 @@ Runs
      - The bench model against the case files, every beat, ``SOLVE_COUNT``,
        ``SOLVE_DONE``. Prints ``FIGURE solve_cycles N``, the clk_core cycles
        from the last statistics beat to the last drive beat, and fails above
-       891,000 or more than 500 above eight passes of 97,200
+       891,000 or more than 500 above eight passes of 97,200. Also prints
+       ``FIGURE solve_start_ns`` and ``FIGURE solve_end_ns``, the times of the
+       last statistics beat and the last prediction beat, which bound the
+       window for power
    * - ``test=frames``
      - Sends the three frames of the small case back to back, then three
        frames back to back on 96 x 18 with one iteration

@@ -261,6 +261,7 @@ module kanawha_ldc_tb;
     int drive_seen = 0;
     int pred_seen = 0;
     longint last_drive_cycle = 0;
+    real last_pred_ns = 0.0;
   endclass
 
   LdcModel model = new;
@@ -337,6 +338,7 @@ module kanawha_ldc_tb;
       fail($sformatf("%s: prediction beat %0d (zone %s): expected %016h, seen %016h", record.name, beat,
                      zone_name(4 * beat, record.width), record.pred[beat], data));
     record.pred_seen++;
+    if (record.pred_seen == record.pred.size()) record.last_pred_ns = $realtime;
   endfunction
 
   function automatic bit outputs_done();
@@ -370,6 +372,7 @@ module kanawha_ldc_tb;
   longint stats_watch = -1;
   event stats_watch_event;
   longint last_stats_cycle = 0;
+  real last_stats_ns = 0.0;
 
   always @(posedge clk_pix) begin
     if (checks_on && stats_ready && (!rst_pix_n || !rst_core_n))
@@ -377,6 +380,7 @@ module kanawha_ldc_tb;
     if (stats_holding && stats_ready) begin
       stats_accepted++;
       last_stats_cycle = core_cycle;
+      last_stats_ns = $realtime;
       stats_holding = 1'b0;
       if (stats_accepted == stats_watch) -> stats_watch_event;
     end
@@ -937,6 +941,10 @@ module kanawha_ldc_tb;
       wait_outputs(1000.0, "workload");
       solve_cycles = solves[0].last_drive_cycle - last_stats_cycle;
       $display("FIGURE solve_cycles %0d", solve_cycles);
+
+      // Mark the solve for the power window
+      $display("FIGURE solve_start_ns %0.3f", last_stats_ns);
+      $display("FIGURE solve_end_ns %0.3f", solves[0].last_pred_ns);
       note($sformatf("solve time %0d cycles from the last statistic to the last drive beat (8 x %0d = %0d)", solve_cycles,
                      PASS_CYCLES, 8 * PASS_CYCLES));
       if (solve_cycles > SOLVE_LIMIT_CYCLES) fail($sformatf("solve time %0d cycles exceeds %0d", solve_cycles, SOLVE_LIMIT_CYCLES));
