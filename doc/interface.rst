@@ -505,8 +505,15 @@ the core domain is in reset. ``drive_valid`` and ``pred_valid`` are low while
 the core domain is in reset, and the beats in the output buffers are lost.
 ``apb_pready`` is low while the APB domain is in reset. An APB transfer that
 needs the core (``COMMIT``, ``TABLE_CMD``) ends with ``apb_pslverr`` while the
-core domain is in reset. After a reset ends, each port accepts transfers again
-within 10 cycles of its clock.
+core domain is in reset. The APB bank sees a core reset through a synchronizer,
+up to four clk_apb cycles after ``rst_core_n`` falls. A ``COMMIT`` that
+completes without error in that window is not lost, because the committed set
+is sent again when the core leaves reset. After a reset ends, each port accepts
+transfers again within 10 cycles of its clock.
+
+Applying the re-sent commit discards any frame that began before it, so after
+a core reset the source should start a new frame from zone (0, 0) only once
+``COMMIT_PENDING`` has fallen. A frame sent earlier is dropped and counted.
 
 In scan mode (``scan_mode`` = 1) the reset ports drive the registers directly,
 so that test equipment controls reset.
