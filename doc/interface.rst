@@ -513,7 +513,8 @@ transfers again within 10 cycles of its clock.
 
 Applying the re-sent commit discards any frame that began before it, so after
 a core reset the source should start a new frame from zone (0, 0) only once
-``COMMIT_PENDING`` has fallen. A frame sent earlier is dropped and counted.
+``COMMIT_PENDING`` has fallen. A frame sent earlier is discarded, and its
+beats that follow the discard are dropped and counted.
 
 In scan mode (``scan_mode`` = 1) the reset ports drive the registers directly,
 so that test equipment controls reset.
