@@ -1,7 +1,7 @@
 // Kanawha-LDC local-dimming solver
 
 module kanawha_ldc #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

@@ -1,7 +1,7 @@
 // Drive update
 
 module ldc_drive_update #(
-  parameter int LANES = 16,
+  parameter int LANES = 12,
   parameter int LANE_BITS = $clog2(LANES + 1)
 ) (
   input  logic                   clk,

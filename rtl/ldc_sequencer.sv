@@ -1,7 +1,7 @@
 // Solve sequencer
 
 module ldc_sequencer #(
-  parameter int LANES = 16,
+  parameter int LANES = 12,
   parameter int LANE_BITS = $clog2(LANES + 1)
 ) (
   input  logic                   clk,
@@ -290,11 +290,13 @@ module ldc_sequencer #(
     end else if (start_solve || start_group) begin
       kernel_step <= '0;
       kernel_row <= '0;
-    end else if (kernel_step == 4'd14) begin
-      kernel_step <= '0;
-      kernel_row <= kernel_row + 4'd1;
-    end else begin
-      kernel_step <= kernel_step + 4'd1;
+    end else if ((phase == PRIME) || (phase == GROUP)) begin
+      if (kernel_step == 4'd14) begin
+        kernel_step <= '0;
+        kernel_row <= kernel_row + 4'd1;
+      end else begin
+        kernel_step <= kernel_step + 4'd1;
+      end
     end
   end
 

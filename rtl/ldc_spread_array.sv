@@ -1,7 +1,7 @@
 // Light-spread array
 
 module ldc_spread_array #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic                     clk,
   input  logic                     reset_n,

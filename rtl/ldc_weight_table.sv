@@ -1,7 +1,7 @@
 // Weight table and broadcast
 
 module ldc_weight_table #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic                     clk,
   input  logic                     reset_n,

@@ -1,7 +1,7 @@
 // Window loader
 
 module ldc_window_loader #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic                         clk,
   input  logic                         reset_n,
