@@ -34,7 +34,6 @@ module ldc_window_loader #(
   localparam int ENTRIES = LANES + 14;
   localparam int OFFSET_MAX = (LANES % 8 == 0) ? 0 : 4;
   localparam int SEGMENT_WORDS = (OFFSET_MAX + LANES + 6) / 8 + 2;
-  localparam int SHADOW_ENTRIES = 8 * SEGMENT_WORDS;
 
   logic loader_clk;
   logic window_clk;
@@ -68,16 +67,14 @@ module ldc_window_loader #(
   logic [63:0]  gain_half;
 
   logic         light_valid;
-  logic [2:0]   light_word;
-  logic         light_half;
+  logic [3:0]   light_half_word;
+  logic         light_offset;
   logic [3:0][15:0] light;
 
   logic [1:0]   start_delay;
   logic [SEGMENT_WORDS-1:0] load_copy;
-  logic         pending_offset;
-  logic         load_offset;
 
-  logic [15:0] shadow [SHADOW_ENTRIES];
+  logic [15:0] shadow [ENTRIES];
   logic [15:0] window [ENTRIES];
 
   // Gate the loader and the window while no pass runs
@@ -233,8 +230,8 @@ module ldc_window_loader #(
   end
 
   always_ff @(posedge loader_clk) begin
-    light_word <= word_index;
-    light_half <= second_half;
+    light_half_word <= {word_index, second_half};
+    light_offset <= word_offset;
   end
 
   for (genvar slot = 0; slot < 4; slot++) begin : multiplier
@@ -300,19 +297,21 @@ module ldc_window_loader #(
     assign load_copy[slice] = load;
   end
 
-  // Keep the offset of the segment that the next load takes
-  always_ff @(posedge loader_clk) begin
-    if (fill_start) begin
-      pending_offset <= fill_offset;
-      load_offset <= pending_offset;
-    end
-  end
+  // Fill the shadow in window order, clearing it when the window takes it
+  // Entry e holds the value at segment position e + 1, or e + 5 where x0 is
+  // an odd multiple of four, so each entry takes one multiplier's output and
+  // the offset only moves which half word writes it.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : shadow_entry
+    localparam int SLOT = (entry + 1) % 4;
+    localparam int HALF_WORD = (entry + 1) / 4;
 
-  // Fill the shadow, clearing it when the window takes it
-  for (genvar entry = 0; entry < SHADOW_ENTRIES; entry++) begin : shadow_entry
+    logic write;
+
+    assign write = light_valid && (light_half_word == 4'(HALF_WORD) + 4'(light_offset));
+
     always_ff @(posedge loader_clk) begin
-      if (light_valid && light_word == 3'(entry / 8) && light_half == 1'((entry % 8) / 4)) begin
-        shadow[entry] <= light[entry % 4];
+      if (write) begin
+        shadow[entry] <= light[SLOT];
       end else if (load_copy[entry / 8]) begin
         shadow[entry] <= '0;
       end
@@ -321,10 +320,7 @@ module ldc_window_loader #(
 
   // Load the window from the shadow, else shift it by one
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : window_entry
-    logic [15:0] loaded;
     logic [15:0] shifted;
-
-    assign loaded = load_offset ? shadow[entry + 1 + OFFSET_MAX] : shadow[entry + 1];
 
     if (entry + 1 < ENTRIES) begin : inner
       assign shifted = window[entry + 1];
@@ -334,7 +330,7 @@ module ldc_window_loader #(
 
     always_ff @(posedge window_clk) begin
       if (load_copy[entry / 8]) begin
-        window[entry] <= loaded;
+        window[entry] <= shadow[entry];
       end else begin
         window[entry] <= shifted;
       end
