@@ -43,11 +43,11 @@ set_input_delay {*}$outside -min 0 [get_ports {pred_ready drive_ready}]
 set_output_delay {*}$outside -max 5000 [get_ports {pred_valid pred_data[*] drive_valid drive_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {pred_valid pred_data[*] drive_valid drive_data[*]}]
 
-# Core scan chains 1 to 14
-set_input_delay {*}$outside -max 5000 [get_ports {scan_en scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay {*}$outside -max 5000 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+# Core scan chains 2 to 14
+set_input_delay {*}$outside -max 5000 [get_ports {scan_en scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay {*}$outside -max 5000 [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
 # Pixel scan chain 15
 set outside [at_mean_arrival clk_pix]
@@ -63,11 +63,11 @@ set_input_delay {*}$outside -min 0 [get_ports {apb_psel apb_penable apb_pwrite a
 set_output_delay {*}$outside -max 5000 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
 set_output_delay {*}$outside -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
 
-# APB scan chain 0
-set_input_delay {*}$outside -max 5000 [get_ports {scan_in[0]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[0]}]
-set_output_delay {*}$outside -max 5000 [get_ports {scan_out[0]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[0]}]
+# APB scan chains 0 and 1
+set_input_delay {*}$outside -max 5000 [get_ports {scan_in[0] scan_in[1]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[0] scan_in[1]}]
+set_output_delay {*}$outside -max 5000 [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[0] scan_out[1]}]
 
 # Resets
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]

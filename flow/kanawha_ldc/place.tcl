@@ -42,11 +42,16 @@ repair_timing -setup -repair_tns 100
 repair_design
 detailed_placement
 optimize_mirroring
+
+# Repair again the slews that legalization and mirroring stretched
+estimate_parasitics -placement
+repair_design
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
 # Report timing at SS, utilization and congestion
-report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $out_dir/timing_worst.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 1 -fields {slew cap fanout} -digits 1 > $out_dir/timing_worst.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out_dir/timing_setup.rpt
 report_worst_slack -max > $out_dir/timing_summary.rpt
 report_tns >> $out_dir/timing_summary.rpt
