@@ -63,7 +63,7 @@ Setup at SS with 5% derates, the 10% macro derate and ideal clocks, after
 At 16 lanes the one failing path ran from ``u_window_loader.return_set``
 through a fanout tree of 130 loads into the loader's code word. At 12 lanes
 the worst core path has 54 ps of slack, so the placement target of -56 ps is
-met with room for the scan swap, which the plan prices at about 18 ps a path.
+met with room for the scan swap, which costs about 18 ps a path on ASAP7.
 Global routing used 14.9% of the M2 to M7 resources with no overflow (M2
 24%, M3 22%, M6 20%, M7 2%). SLVT is 5.3% of the placed cells, LVT 94.1%.
 

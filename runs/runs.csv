@@ -2,4 +2,4 @@ run,date,commit,stage,WNS_ns,TNS_ns,hold_ns,overflow,drc,cell_area_um2,cells,not
 place_01a,2026-12-25,b8c56c4,place,-0.021,-0.021,0.014,0,,7948,60859,LANES 16; RTL from the working tree before the top level was committed (not rebuildable); hold with ideal clocks
 place_01b,2026-12-25,9bbcbdc,global_place,,,,,,7925,59470,flow-ci on RTL 05cd14f with a working-tree ldc_window_loader.sv; routability-driven and legalized; 8.5 min on 8 threads; all checks pass
 place_01c,2026-12-25,9bbcbdc,place,0.054,0.000,0.020,0,,7865,57815,RTL 4ed8f7f with a working-tree ldc_sequencer.sv; LANES 12; 20 slew misses up to 72 ps left after legalization
-place_01d,2026-12-25,9bbcbdc,place,0.050,0.000,0.020,0,,7867,57825,place_01c plus a repair_design and legalization after mirroring (now in place.tcl); no slew miss
+place_01d,2026-12-25,9bbcbdc,place,0.050,0.000,0.020,,,,57825,place_01c plus a repair_design and legalization after mirroring (now in place.tcl); no slew miss; not routed globally
