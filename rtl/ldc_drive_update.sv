@@ -306,9 +306,13 @@ module ldc_drive_update #(
     end
   end
 
+  // Place each code by a constant slot index, because Yosys's Verilog of a
+  // part-select written at a variable index reads wrongly in Verilator.
   always_ff @(posedge clk) begin
-    if (total_valid) begin
-      code_write_data[16*write_slot +: 16] <= new_code;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (total_valid && write_slot == 3'(slot)) begin
+        code_write_data[16*slot +: 16] <= new_code;
+      end
     end
   end
 
