@@ -24,3 +24,10 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched after synthesis; the RTL ties scan_out to 0"
