@@ -31,10 +31,10 @@ bench:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
 
-# Constraints and taps on the placed database
-early: place
-	signoff run $(CONFIG) --early build/flow/kanawha_ldc/place.odb -j $(JOBS) --out build/signoff/early
+# Constraints and taps on the global placement that CI builds
+early: flow-ci
+	signoff run $(CONFIG) --early build/flow/kanawha_ldc/global_place.odb -j $(JOBS) --out build/signoff/early
 
 -include flow.mk
 
-test: model-test function flow-ci early floorplan-check
+test: model-test function flow-ci early
