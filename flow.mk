@@ -21,7 +21,8 @@ PLATFORM_HASH := $(call stage_hash,scripts/derive_stack.py)
 SYNTH_HASH := $(call stage_hash,$(RTL_FILES) flow/kanawha_ldc/setup.tcl flow/kanawha_ldc/synth.tcl,$(RTL_FILES))
 FLOORPLAN_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) flow/kanawha_ldc/floorplan.tcl,$(SYNTH_HASH) $(PLATFORM_HASH))
 PDN_HASH := $(call stage_hash,$(FLOW_COMMON) flow/kanawha_ldc/pdn.tcl,$(FLOORPLAN_HASH))
-PLACE_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) flow/kanawha_ldc/place.tcl,$(PDN_HASH))
+SCAN_FILES := flow/kanawha_ldc/scan_swap.tcl flow/kanawha_ldc/scan_stitch.tcl
+PLACE_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) $(SCAN_FILES) flow/kanawha_ldc/place.tcl,$(PDN_HASH))
 
 PLATFORM_STAMP := $(PLATFORM_BUILD)/stack.$(PLATFORM_HASH)
 SYNTH_STAMP := $(FLOW_BUILD)/synth.$(SYNTH_HASH)
@@ -30,7 +31,7 @@ PDN_STAMP := $(FLOW_BUILD)/pdn.$(PDN_HASH)
 GLOBAL_PLACE_STAMP := $(FLOW_BUILD)/global_place.$(PLACE_HASH)
 PLACE_STAMP := $(FLOW_BUILD)/place.$(PLACE_HASH)
 
-.PHONY: platform synth floorplan pdn place flow-ci floorplan-check strap-occupancy test-floorplan-check test-check-ci
+.PHONY: platform synth floorplan pdn place flow-ci floorplan-check strap-occupancy test-floorplan-check test-check-ci test-chain-check
 
 platform: $(PLATFORM_STAMP)
 synth: $(SYNTH_STAMP)
@@ -66,11 +67,13 @@ $(PDN_STAMP): | $(FLOORPLAN_STAMP)
 $(GLOBAL_PLACE_STAMP): | $(PDN_STAMP)
 	rm -f $(FLOW_BUILD)/global_place.[0-9a-f]*
 	PLACE_GLOBAL_ONLY=1 $(OPENROAD) flow/kanawha_ldc/place.tcl > $(FLOW_BUILD)/global_place.log 2>&1 || (tail -20 $(FLOW_BUILD)/global_place.log; exit 1)
+	grep -E '^scan_(swap|stitch):' $(FLOW_BUILD)/global_place.log
 	touch $@
 
 $(PLACE_STAMP): | $(PDN_STAMP)
 	rm -f $(FLOW_BUILD)/place.[0-9a-f]*
 	$(OPENROAD) flow/kanawha_ldc/place.tcl > $(FLOW_BUILD)/place.log 2>&1 || (tail -20 $(FLOW_BUILD)/place.log; exit 1)
+	grep -E '^scan_(swap|stitch):' $(FLOW_BUILD)/place.log
 	cat $(FLOW_BUILD)/place/timing_summary.rpt $(FLOW_BUILD)/place/utilization.rpt
 	export CHECK_ODB=$(FLOW_BUILD)/place.odb; $(call run_openroad,scripts/check_floorplan.tcl,$(FLOW_BUILD)/place/check_floorplan.rpt)
 	IMAGE_ODB=$(FLOW_BUILD)/place.odb IMAGE_PNG=$(FLOW_BUILD)/place.png openroad -python -exit flow/common/image.py
@@ -78,7 +81,7 @@ $(PLACE_STAMP): | $(PDN_STAMP)
 
 # Runs through global placement and fails on an unconstrained endpoint, an unmatched constraint,
 # an illegal macro, an unconnected supply or a floorplan miss
-flow-ci: $(GLOBAL_PLACE_STAMP) test-floorplan-check test-check-ci
+flow-ci: $(GLOBAL_PLACE_STAMP) test-floorplan-check test-check-ci test-chain-check
 	export CHECK_ODB=$(FLOW_BUILD)/global_place.odb; $(call run_openroad,flow/kanawha_ldc/check_ci.tcl,$(FLOW_BUILD)/check_ci.log)
 	export CHECK_ODB=$(FLOW_BUILD)/global_place.odb; $(call run_openroad,scripts/check_floorplan.tcl,$(FLOW_BUILD)/check_floorplan_global.log)
 
@@ -97,6 +100,17 @@ test-floorplan-check: $(FLOORPLAN_STAMP)
 	grep -q '^MISS  notch_pins' $(FLOW_BUILD)/tests/floorplan_bad.log
 	grep -q '^MISS  macro 11' $(FLOW_BUILD)/tests/floorplan_bad.log
 	@echo "test-floorplan-check: the check failed on the bad floorplan as expected"
+
+# The chain check must fail on chains that are too long, mix clocks, reach no output or end on a synchronizer
+test-chain-check: $(GLOBAL_PLACE_STAMP)
+	mkdir -p $(FLOW_BUILD)/tests
+	$(call run_openroad,tests/cases/chain_bad.tcl,$(FLOW_BUILD)/tests/chain_bad_edit.log)
+	! CHECK_ODB=$(FLOW_BUILD)/tests/chain_bad.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/tests/chain_bad.log 2>&1
+	grep -E '^MISS' $(FLOW_BUILD)/tests/chain_bad.log
+	grep -q '^MISS  chain scan_in\[15\] .*over 500, expected clk_pix alone' $(FLOW_BUILD)/tests/chain_bad.log
+	grep -q '^MISS  chain scan_in\[2\] .*reaches no scan output' $(FLOW_BUILD)/tests/chain_bad.log
+	grep -q '^MISS  chain scan_in.*ends on the synchronizer stage' $(FLOW_BUILD)/tests/chain_bad.log
+	@echo "test-chain-check: the check failed on the bad chains as expected"
 
 # The CI checks must fail on a placement with a loose macro and a cell off its supply
 test-check-ci: $(GLOBAL_PLACE_STAMP)

@@ -4,3 +4,4 @@ place_01b,2026-12-25,9bbcbdc,global_place,,,,,,7925,59470,flow-ci on RTL 05cd14f
 place_01c,2026-12-25,9bbcbdc,place,0.054,0.000,0.020,0,,7865,57815,RTL 4ed8f7f with a working-tree ldc_sequencer.sv; LANES 12; 20 slew misses up to 72 ps left after legalization
 place_01d,2026-12-25,9bbcbdc,place,0.050,0.000,0.020,,,,57825,place_01c plus a repair_design and legalization after mirroring (now in place.tcl); no slew miss; not routed globally
 place_01e,2026-12-25,1b63e20,global_place,,,,,,6936,52231,flow-ci on RTL ba064a4; die 307.584 x 192.240 um; pin channels 12.96 um; all checks pass; 8.9 min on 8 threads
+place_02,2026-12-25,4147c8e,place,0.057,0.000,0.012,0,,7626,50600,scan swap and stitch in the flow (16 chains); hold with ideal clocks; flow-ci about 8 min on 8 threads

@@ -138,7 +138,7 @@ foreach rule $rules {
   set wrong {}
   set count 0
   foreach bterm [$block getBTerms] {
-    if {![string match $pattern [$bterm getName]] || [[$bterm getNet] getSigType] in {POWER GROUND}} {
+    if {![string match $pattern [$bterm getName]] || [$bterm getSigType] in {POWER GROUND}} {
       continue
     }
     incr count
@@ -305,6 +305,36 @@ proc source_port {net} {
   return ""
 }
 
+# Find the net beyond buffers that reaches a scan input or a scan output
+proc buffered_scan_net {net} {
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      foreach port [$output getBTerms] {
+        if {[string match scan_out* [$port getName]]} {
+          return $output
+        }
+      }
+      foreach load [$output getITerms] {
+        if {[[$load getMTerm] getName] eq "SI"} {
+          return $output
+        }
+      }
+      lappend nets $output
+    }
+  }
+  return ""
+}
+
 # Scan chains
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -312,48 +342,61 @@ foreach inst [$block getInsts] {
     lappend scan_flops $inst
   }
 }
+set port_domains {}
+foreach {domain count} $scan_chains {
+  lappend port_domains {*}[lrepeat $count $domain]
+}
 if {[llength $scan_flops] == 0} {
   puts "SKIP  chains                 no scan flops yet, so no chain to measure"
 } else {
   set on_chain 0
   foreach bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]]} {
+    if {![regexp {^scan_in\\?\[([0-9]+)\\?\]$} [$bterm getName] -> index]} {
       continue
     }
     set net [$bterm getNet]
     set length 0
     set domains {}
+    set last ""
     set end ""
     for {set step 0} {$step < 100000 && $end eq ""} {incr step} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI"} {
-          incr length
-          dict set domains [source_port [[$inst findITerm CLK] getNet]] 1
-          set next [[$inst findITerm QN] getNet]
-        } elseif {[llength [$inst getITerms]] <= 4 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-          set next [[$inst findITerm Y] getNet]
-        }
+      if {$net eq "NULL" || $net eq ""} {
+        set end "nowhere"
+        break
       }
       foreach port [$net getBTerms] {
         if {[string match scan_out* [$port getName]]} {
           set end [$port getName]
         }
       }
-      if {$end eq ""} {
-        if {$next eq "" || $next eq "NULL"} {
-          set end "nowhere"
-        }
-        set net $next
+      if {$end ne ""} {
+        break
       }
+
+      # Step to the next scan input, or else through buffers to a scan input or output
+      set next ""
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+          incr length
+          set last $inst
+          dict set domains [source_port [[$inst findITerm CLK] getNet]] 1
+          set next [[$inst findITerm QN] getNet]
+        }
+      }
+      if {$next eq ""} {
+        set next [buffered_scan_net $net]
+      }
+      set net $next
     }
     incr on_chain $length
-    verdict [expr {$length <= 500 && [dict size $domains] == 1 && $end ne "nowhere"}] "chain [$bterm getName]" "$length flops to $end, clocks [dict keys $domains]"
+    set expected [lindex $port_domains $index]
+    set problems {}
+    if {$length > $scan_chain_limit} { lappend problems "over $scan_chain_limit" }
+    if {[dict keys $domains] ne [list $expected]} { lappend problems "expected $expected alone" }
+    if {$end eq "nowhere"} { lappend problems "reaches no scan output" }
+    if {$last ne "" && [regexp $sync_first_stage_pattern [$last getName]]} { lappend problems "ends on the synchronizer stage [$last getName]" }
+    verdict [expr {[llength $problems] == 0}] "chain [$bterm getName]" "$length flops to $end, clocks [dict keys $domains] [join $problems {, }]"
   }
   verdict [expr {$on_chain == [llength $scan_flops]}] chain_cover "$on_chain of [llength $scan_flops] scan flops on a chain"
 }

@@ -8,6 +8,9 @@ file mkdir $out_dir
 read_physical
 read_timing
 read_db $build_dir/pdn.odb
+
+# Swap in scan flops before the constraints name their pins
+source $root/flow/kanawha_ldc/scan_swap.tcl
 read_constraints $sdc_func
 
 # Free the scan enable, so that shift paths get hold repair once the chains are stitched
@@ -25,14 +28,21 @@ set_dont_use $dont_use
 # Stop after a placement driven by routability alone for CI, which skips the timing-driven repairs and takes a fraction of the time.
 if {[info exists ::env(PLACE_GLOBAL_ONLY)] && $::env(PLACE_GLOBAL_ONLY)} {
   global_placement -routability_driven -density $place_density
+  set scan_chain_file $build_dir/global_place_chains.txt
+  source $root/flow/kanawha_ldc/scan_stitch.tcl
   detailed_placement
   check_placement -verbose
   write_db $build_dir/global_place.odb
+  write_verilog $build_dir/global_place.v
   exit
 }
 
 # Place globally, driven by timing and routability
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Stitch the chains in placement order before repair buffers their nets
+set scan_chain_file $build_dir/scan_chains.txt
+source $root/flow/kanawha_ldc/scan_stitch.tcl
 estimate_parasitics -placement
 report_worst_slack -max
 
@@ -60,3 +70,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/
 tee -file $out_dir/utilization.rpt {report_design_area}
 global_route -allow_congestion -congestion_report_file $out_dir/congestion.rpt -verbose
 write_db $build_dir/place.odb
+write_verilog $build_dir/place.v

@@ -144,16 +144,14 @@ proc scan_port {block name index} {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set max_chain_length 500
 
-# Find the first stages of the synchronizers (ldc_sync and the delay of ldc_reset_sync).
+# Find the first stages of the synchronizers.
 # Flattening can give a last stage its parent's net name, so only first stages are
 # found by name, and the stage after each by tracing.
-set first_stage_pattern {(^|\.)u_([A-Za-z0-9_]*sync[A-Za-z0-9_]*\.first_stage|reset_[A-Za-z0-9_]*\.delay_stage_n)(\\?\[|\$|$)}
 set first_stages {}
 foreach inst [$block getInsts] {
   if {[regexp {^SDFHx[1-4]_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName]]
-      && [regexp $first_stage_pattern [$inst getName]]} {
+      && [regexp $sync_first_stage_pattern [$inst getName]]} {
     lappend first_stages $inst
   }
 }
@@ -219,43 +217,38 @@ foreach domain [lsort [array names domain_flops]] {
   }
 }
 
-# Count the chains of each domain in proportion to its flip-flops
+# Share the ports between the domains by the fixed map of the setup, in port order
 set port_count 0
 foreach bterm [$block getBTerms] {
   if {[regexp {^scan_in\\?\[[0-9]+\\?\]$} [$bterm getName]]} {
     incr port_count
   }
 }
-if {$port_count == 0} {
-  error "scan_stitch: the design has no scan_in ports"
-}
-array set chain_count {}
+array set chain_count $scan_chains
 set assigned 0
-foreach domain [lsort [array names domain_flops]] {
-  set count [llength $domain_flops($domain)]
-  set chain_count($domain) [expr {max(1, ($count + $max_chain_length - 1) / $max_chain_length)}]
-  incr assigned $chain_count($domain)
-}
-if {$assigned > $port_count} {
-  error "scan_stitch: $assigned chains are needed and there are $port_count scan ports"
-}
-while {$assigned < $port_count} {
-  set longest ""
-  foreach domain [lsort [array names domain_flops]] {
-    set average [expr {double([llength $domain_flops($domain)]) / $chain_count($domain)}]
-    if {$longest eq "" || $average > $longest_average} {
-      set longest $domain
-      set longest_average $average
-    }
+foreach {domain count} $scan_chains {
+  if {![info exists domain_flops($domain)]} {
+    error "scan_stitch: the map names $domain, which clocks no scan flop"
   }
-  incr chain_count($longest)
-  incr assigned
+  set flops [llength $domain_flops($domain)]
+  if {$flops > $count * $scan_chain_limit} {
+    error "scan_stitch: $domain has $flops scan flops, more than its $count chains of $scan_chain_limit hold"
+  }
+  incr assigned $count
+}
+foreach domain [array names domain_flops] {
+  if {![info exists chain_count($domain)]} {
+    error "scan_stitch: $domain clocks [llength $domain_flops($domain)] scan flops and has no chain in the map"
+  }
+}
+if {$assigned != $port_count} {
+  error "scan_stitch: the map gives $assigned chains and the design has $port_count scan ports"
 }
 
 # Order each domain serpentine over bands of rows.
 # The band height sqrt(3 A / N) balances the walk along a band against the steps between bands.
 set chains {}
-foreach domain [lsort [array names domain_units]] {
+foreach {domain count} $scan_chains {
   set units $domain_units($domain)
   set xs {}
   set ys {}
@@ -278,7 +271,6 @@ foreach domain [lsort [array names domain_units]] {
 
   # Split the order into chains of nearly equal length
   set total [llength $domain_flops($domain)]
-  set count $chain_count($domain)
   set chain {}
   set done 0
   set index 1
@@ -402,7 +394,7 @@ foreach entry $chains {
       error "scan_stitch: chain $index separates $name from its next stage"
     }
   }
-  if {[llength $chain] > $max_chain_length} {
+  if {[llength $chain] > $scan_chain_limit} {
     error "scan_stitch: chain $index holds [llength $chain] flip-flops"
   }
   if {![scan_reaches_port $net $output_port]} {
@@ -422,9 +414,7 @@ puts [format "scan_stitch: %d flip-flops in %d chains, %.0f um between neighbour
         $flop_total [llength $chains] [expr {double($wire_length) / $dbu}]]
 
 # Write the chain list
-set chain_file [expr {[info exists ::env(SCAN_CHAIN_FILE)] ? $::env(SCAN_CHAIN_FILE) : "build/flow/kanawha_ldc/scan_chains.txt"}]
-file mkdir [file dirname $chain_file]
-set channel [open $chain_file w]
+set channel [open $scan_chain_file w]
 puts $channel "# Scan chains of kanawha_ldc, written by flow/kanawha_ldc/scan_stitch.tcl"
 puts $channel "# chain <index> <clock domain> <length>, then its flip-flops from scan_in to scan_out"
 set index 0
@@ -437,4 +427,4 @@ foreach entry $chains {
   incr index
 }
 close $channel
-puts "scan_stitch: wrote $chain_file"
+puts "scan_stitch: wrote $scan_chain_file"

@@ -60,6 +60,13 @@ set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set buffer_cell {BUFx2_ASAP7_75t_L A Y}
 
+# Scan chains by clock domain in port order
+set scan_chains {clk_apb 2 clk_core 13 clk_pix 1}
+set scan_chain_limit 500
+
+# Synchronizer first stages (ldc_sync and the delay stage of ldc_reset_sync), which no chain may end on
+set sync_first_stage_pattern {(^|\.)u_([A-Za-z0-9_]*sync[A-Za-z0-9_]*\.first_stage|reset_[A-Za-z0-9_]*\.delay_stage_n)(\\?\[|\$|$)}
+
 # Floorplan
 set site asap7sc7p5t
 set target_utilization 0.52
