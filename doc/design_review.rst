@@ -113,7 +113,7 @@ margin or throughput.
      - M
      - A pixel-side FIFO of 8 x 64 bits with its pointers exceeds one scan
        chain of 500 flip-flops.
-     - The FIFO stores bits 45:0 only.
+     - The FIFO stores only the 45 used bits of bits 45:0.
      - Scan stitching report and the floorplan check (chain lengths)
    * - R14
      - S

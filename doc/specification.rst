@@ -131,7 +131,7 @@ Units
        frame state, dropped-beat count
    * - ldc_async_fifo
      - clk_pix, clk_core
-     - Eight entries of 46 bits, Gray-coded pointers
+     - Eight entries of 45 bits (the used fields of bits 45:0), Gray-coded pointers
    * - ldc_apb_regs
      - clk_apb, clk_core
      - Registers, committed set, table staging, interrupt, crossings to the core
