@@ -151,8 +151,9 @@ Runs
        refused access, ``irq`` as ``IRQ_STATUS & IRQ_ENABLE``, W1C bits,
        ``CORE_RESET`` and ``RESTORED``
    * - ``test=reset_alone``
-     - Each reset alone in mid-traffic, all three together, and an APB
-       transfer and a statistics beat in the first cycle after each reset
+     - Each reset alone in mid-traffic, all three together, an APB
+       transfer and a statistics beat in the first cycle after each reset,
+       and all three in scan mode
      - See the table of reset cases below
    * - ``test=reset_sweep``
      - A pixel and a core reset at 24 phases, 0.29 ns apart, after the 20th
@@ -192,9 +193,11 @@ Reset cases
    * - Core reset while drive beats flow
      - Solve abandoned, ``RESTORED`` set, counts cleared, next frame solved
        from zero codes at the committed size
-   * - ``WIDTH`` written but not committed, then a core reset
-     - Next frame solved at the committed size, ``PANEL`` still reads the
-       written value
+   * - Every configuration register written with other values, ``RUN`` = 0
+       and every row and column band changed, but not committed, then a core
+       reset
+     - Next frame solved with the committed set, ``PANEL`` and ``ROW_MAP0``
+       still read the written values
    * - Core reset while the FIFO holds zones 0 to 7 of the next frame, source
        continues from zone 8
      - That frame never solved, ``DROP_COUNT`` is W x H - 8
@@ -217,6 +220,10 @@ Reset cases
    * - Statistics beat held through a core reset
      - Accepted within 10 clk_pix cycles; the re-sent commit discards that
        frame, and the next one is solved
+   * - All three resets together during a solve with ``scan_mode`` = 1
+     - ``stats_ready``, ``drive_valid``, ``pred_valid`` and ``apb_pready`` low
+       0.1 ns after the resets fall, registers at their reset values, and
+       recovery after ``scan_mode`` returns to 0 and a new commit
 
 Design review coverage
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -285,7 +292,86 @@ run writes, and pass the test's plusargs:
      $(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
    build/verif/obj/Vkanawha_ldc_tb +test=stalls +seed=1
 
-The runs take about 30 s together, one core each.
+The runs take about 20 s together, one core each.
+
+Mutants and coverage
+--------------------
+
+``signoff run signoff/kanawha_ldc.toml --only mutants`` repeats the 12 runs on
+30 mutants drawn over all modules and 20 drawn in control logic, and
+``--only coverage`` counts the lines and branches that the runs reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Measure
+     - Result
+     - Bar
+     - Survivors or misses
+   * - Mutants over all modules
+     - 25 of 30
+     - 26 of 30
+     - 7, 14, 17, 25, 28
+   * - Mutants in control logic
+     - 19 of 20
+     - 14 of 20
+     - 109
+   * - Lines
+     - 962 of 962
+     - 90%
+     - None
+   * - Branches
+     - 359 of 359
+     - 90%
+     - None
+
+The six survivors change nothing that a port can show, under any input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 7, 17
+     - The clock of lanes 8 to 11 runs whenever the core is out of reset
+       (the gate's reset term inverted, or its test enable stuck at 1)
+     - The lanes have no reset and keep nothing from one group to the next.
+       The first product of a group loads the accumulator, and the priming
+       kernel row refills the operand and product registers before it. Only
+       the power changes.
+   * - 14
+     - The weight memory reads in every cycle, and its word register takes
+       every read
+     - During a pass the memory reads in every cycle anyway. The sequencer
+       takes a table read's word four cycles after the access, one cycle
+       before the next read reaches the register. A weight read between groups reaches the
+       lanes after the group's sums are taken and before the next group's
+       first product.
+   * - 25
+     - The drive update takes the group's word offset one cycle late
+     - The tag changes only at a group's end, and the drive update first uses
+       the offset two cycles after it, when the first target word returns.
+   * - 28
+     - The ingest finishes a target write-back under a drive-update read
+     - The two never meet. The ingest writes no target between
+       ``frame_complete`` and ``frame_release``, and the drive update reads
+       targets only in that interval.
+   * - 109
+     - The loader's code word also shifts in cycles in which no word returns
+     - The word is used only in the cycle after a read returns and in the
+       next one, and in both it holds what it holds without the change.
+
+Holding ``scan_en`` at 0 does not set survivor 17 aside, since the change acts
+on the gate's test pin itself, below the port.
+
+The loader's retry after a lost read is never reached, because a pass first
+reads a row at least 90 cycles after its start, long after the previous pass's
+last write to that code set. The sign-off configuration excludes it from the
+count with that reason. The scan-mode arms of the reset synchronizers are
+reached by the scan-mode case of ``reset_alone``.
 
 Tolerances and limits
 ---------------------

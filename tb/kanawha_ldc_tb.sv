@@ -170,7 +170,6 @@ module kanawha_ldc_tb;
     end
   endfunction
 
-
   initial begin
     forever begin
       #1000;
@@ -180,8 +179,6 @@ module kanawha_ldc_tb;
       end
     end
   end
-
-
 
   // APB master
   typedef enum int {APB_OK, APB_ERROR, APB_ABORTED} apb_result_t;
@@ -230,14 +227,6 @@ module kanawha_ldc_tb;
       -> apb_reply_event;
     end
   end
-
-
-
-
-
-
-
-
 
   // Case files written by model/make_cases.py
   logic [127:0] case_gains [768];
@@ -348,9 +337,6 @@ module kanawha_ldc_tb;
     return 1'b1;
   endfunction
 
-
-
-
   function automatic void flush_solves();
     pending_frames.delete();
     solves.delete();
@@ -358,11 +344,6 @@ module kanawha_ldc_tb;
     pred_solve = 0;
     model.codes_valid = 1'b0;
   endfunction
-
-
-
-
-
 
   // Statistics source
   logic [63:0] stats_queue [$];
@@ -392,9 +373,6 @@ module kanawha_ldc_tb;
       stats_valid <= 1'b0;
     end
   end
-
-
-
 
   // Output sinks
   typedef enum int {SINK_READY, SINK_RANDOM, SINK_BURSTS, SINK_STOPPED} sink_mode_t;
@@ -472,33 +450,11 @@ module kanawha_ldc_tb;
   // Resets
   longint stats_accepted_at_reset = 0;
 
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-
   // Resets swept over the phases of a statistics beat and of a commit crossing
   localparam int STATS_PHASES = 24;
   localparam real STATS_PHASE_NS = 0.29;
   localparam int COMMIT_PHASES = 20;
   localparam real COMMIT_PHASE_NS = 2.7;
-
 
   // Resets swept over a table write; no other word may change
   // The command's access phase starts 20 ns after the request; the core writes a few
@@ -510,8 +466,6 @@ module kanawha_ldc_tb;
   // Stimulus, checks and the tests, as methods so that Verilator keeps each
   // one a single function instead of copying it into every caller.
   class Bench;
-
-
 
     // Sleep through all but the last cycle, which costs far less than waking on every edge
     task wait_core(int cycles);
@@ -1400,6 +1354,7 @@ module kanawha_ldc_tb;
       rst_core_n = 1'b1;
       recover_core("core reset held 120 ns");
       expect_counts(0, 0, "after a core reset");
+      note("accesses while the core is in reset checked");
 
       // Core enters reset while a table access waits
       reg_write(ADDR_TABLE_ADDR, 32'h0000_1005);
@@ -1418,11 +1373,13 @@ module kanawha_ldc_tb;
       table_access(1'b0, 1'b1, 0, 5, '0, data, result);
       if (data[63:0] !== 64'h3333_4444_1111_2222 && data[63:0] !== model.weight_words[5])
         fail($sformatf("weight word 5 reads %016h after an interrupted write", data[63:0]));
+      note("table write cut by a core reset checked");
     endtask
 
     // Each reset alone in mid-traffic, all together, and accesses in the first cycle after each
     task test_reset_alone();
       ldc_config_t c;
+      ldc_config_t written;
       logic [31:0] value;
       logic [31:0] drops;
       apb_result_t result;
@@ -1443,14 +1400,24 @@ module kanawha_ldc_tb;
       send_frame(make_frame(c, "after a core reset"), 1'b1);
       wait_outputs(100.0, "frame after a core reset");
 
-      // Core reset with a half-written configuration
-      reg_write(ADDR_PANEL, {c.panel[31:7], 7'd24});
+      // Core reset with a configuration written but not committed
+      // Every field differs from the committed set, each row and column band
+      // included, so a re-sent commit that took any live register shows.
+      written = make_config(24, 5, 1, 32'h0600, 32'h9000, 32'h20);
+      written.ctrl = 32'h0;
+      written.column_map = ~c.column_map & 32'h0000_FFFF;
+      written.row_map0 = ~c.row_map0;
+      written.row_map1 = ~c.row_map1;
+      written.row_map2 = ~c.row_map2;
+      written.row_map3 = ~c.row_map3 & 32'h0000_0FFF;
+      write_config(written);
       pulse_resets(1'b1, 1'b0, 1'b0);
-      recover_core("core reset with a half-written configuration");
-      reg_expect(ADDR_PANEL, {c.panel[31:7], 7'd24}, "PANEL after the core reset");
-      send_frame(make_frame(c, "committed size after a core reset"), 1'b1);
-      wait_outputs(100.0, "committed size after a core reset");
-      reg_write(ADDR_PANEL, c.panel);
+      recover_core("core reset with a configuration written but not committed");
+      reg_expect(ADDR_PANEL, written.panel, "PANEL after the core reset");
+      reg_expect(ADDR_ROW_MAP0, written.row_map0, "ROW_MAP0 after the core reset");
+      send_frame(make_frame(c, "committed set after a core reset"), 1'b1);
+      wait_outputs(100.0, "committed set after a core reset");
+      write_config(c);
 
       // Core reset while the FIFO holds zones 0 to 7 of the next frame
       first_beat = stats_accepted;
@@ -1559,6 +1526,30 @@ module kanawha_ldc_tb;
       expect_no_solve(400, "frame started before the re-sent commit");
       send_frame(make_frame(c, "after the re-sent commit"), 1'b1);
       wait_outputs(100.0, "frame after the re-sent commit");
+
+      // All three resets in scan mode, where the reset ports drive the registers directly
+      scan_mode = 1'b1;
+      wait_apb(2);
+      send_frame(make_frame(c, "abandoned by resets in scan mode"), 1'b1);
+      wait_drive_beats(5, 100.0, "drive stream");
+      fork
+        pulse_resets(1'b1, 1'b1, 1'b1);
+        begin
+          #0.1;
+          if (stats_ready || drive_valid || pred_valid || apb_pready)
+            fail("a handshake output stays high after the resets are asserted in scan mode");
+        end
+      join
+      stats_queue.delete();
+      wait_source_idle(5.0, "held beat");
+      reg_expect(ADDR_PANEL, RESET_CONFIG.panel, "PANEL after the resets in scan mode");
+      wait_apb(6);
+      scan_mode = 1'b0;
+      wait_apb(6);
+      recover_core("resets in scan mode");
+      commit_config(c);
+      send_frame(make_frame(c, "after resets in scan mode"), 1'b1);
+      wait_outputs(100.0, "frame after resets in scan mode");
     endtask
 
     task test_reset_sweep();
