@@ -36,5 +36,6 @@ early: flow-ci
 	signoff run $(CONFIG) --early build/flow/kanawha_ldc/global_place.odb -j $(JOBS) --out build/signoff/early
 
 -include flow.mk
+-include checks.mk
 
-test: model-test function flow-ci early
+test: model-test function flow-ci early reset-x test-reset-x test-vt-mix
