@@ -12,7 +12,7 @@ JOBS ?= 8
 help:
 	@echo "make test        CI: model tests, bench, flow through placement, early sign-off, floorplan check"
 	@echo "make bench       signoff lock, design and bench on the RTL"
-	@echo "make function    bench plus mutants (and coverage after RTL freeze)"
+	@echo "make function    bench, coverage and mutants"
 	@echo "make place       synthesis, floorplan, power grid and placement"
 	@echo "make signoff     the whole flow to GDS and the full sign-off run"
 
@@ -29,7 +29,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
 
 # Constraints and taps on the global placement that CI builds
 early: flow-ci

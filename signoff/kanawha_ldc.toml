@@ -130,3 +130,9 @@ to_ns = "solve_end_ns"
 [[rebuilt]]
 committed = "signoff/kanawha_ldc.power.toml"
 built = "build/signoff_cfg/kanawha_ldc.power.toml"
+
+# Coverage
+[[coverage.exclude]]
+module = "ldc_window_loader"
+text = ["end else if (read_lost) begin"]
+reason = "a code read and a code write meet on one macro only if a pass reads a set within 8 + LANES cycles of the previous pass's last write to it, and a pass first reads a row at least 90 cycles after its start, so the retry after a lost read is never taken"
