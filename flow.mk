@@ -23,6 +23,12 @@ FLOORPLAN_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) flow/kanawha_ldc
 PDN_HASH := $(call stage_hash,$(FLOW_COMMON) flow/kanawha_ldc/pdn.tcl,$(FLOORPLAN_HASH))
 SCAN_FILES := flow/kanawha_ldc/scan_swap.tcl flow/kanawha_ldc/scan_stitch.tcl
 PLACE_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) $(SCAN_FILES) flow/kanawha_ldc/place.tcl,$(PDN_HASH))
+REPORT_FILES := flow/kanawha_ldc/report.tcl
+CTS_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) flow/kanawha_ldc/cts.tcl,$(PLACE_HASH))
+GLOBAL_ROUTE_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) flow/kanawha_ldc/global_route.tcl,$(CTS_HASH))
+ROUTE_HASH := $(call stage_hash,$(FLOW_COMMON) flow/kanawha_ldc/route.tcl,$(GLOBAL_ROUTE_HASH))
+GDS_FILES := flow/common/stream_gds.py flow/common/gds_image.py scripts/layer_census.py
+FINISH_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) $(REPORT_FILES) $(GDS_FILES) flow/kanawha_ldc/finish.tcl,$(ROUTE_HASH))
 
 PLATFORM_STAMP := $(PLATFORM_BUILD)/stack.$(PLATFORM_HASH)
 SYNTH_STAMP := $(FLOW_BUILD)/synth.$(SYNTH_HASH)
@@ -30,14 +36,34 @@ FLOORPLAN_STAMP := $(FLOW_BUILD)/floorplan.$(FLOORPLAN_HASH)
 PDN_STAMP := $(FLOW_BUILD)/pdn.$(PDN_HASH)
 GLOBAL_PLACE_STAMP := $(FLOW_BUILD)/global_place.$(PLACE_HASH)
 PLACE_STAMP := $(FLOW_BUILD)/place.$(PLACE_HASH)
+CTS_STAMP := $(FLOW_BUILD)/cts.$(CTS_HASH)
+GLOBAL_ROUTE_STAMP := $(FLOW_BUILD)/global_route.$(GLOBAL_ROUTE_HASH)
+ROUTE_STAMP := $(FLOW_BUILD)/route.$(ROUTE_HASH)
+FINISH_STAMP := $(FLOW_BUILD)/finish.$(FINISH_HASH)
 
-.PHONY: platform synth floorplan pdn place flow-ci floorplan-check strap-occupancy test-floorplan-check test-check-ci test-chain-check
+# Kit views for streaming
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(PLATFORM_BUILD)/asap7_tech_7m.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram_256x64.lef
+STREAM_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Report timing, clock slew and arrivals at SS, TT and FF: database, report folder, parasitics
+corner_reports = for corner in SS TT FF; do \
+	  REPORT_ODB=$(FLOW_BUILD)/$(1) REPORT_DIR=$(FLOW_BUILD)/$(2)/$$corner REPORT_CORNER=$$corner REPORT_TREE=1 REPORT_PARASITICS=$(3) \
+	    $(OPENROAD) flow/kanawha_ldc/report.tcl > $(FLOW_BUILD)/$(2)/report_$$corner.log 2>&1 || (tail -20 $(FLOW_BUILD)/$(2)/report_$$corner.log; exit 1); \
+	  cat $(FLOW_BUILD)/$(2)/$$corner/summary.rpt; \
+	done
+
+.PHONY: platform synth floorplan pdn place cts global_route route final scan-shift signoff-layout flow-ci floorplan-check strap-occupancy test-floorplan-check test-check-ci test-chain-check test-layer-census
 
 platform: $(PLATFORM_STAMP)
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 pdn: $(PDN_STAMP)
 place: $(PLACE_STAMP)
+cts: $(CTS_STAMP)
+global_route: $(GLOBAL_ROUTE_STAMP)
+route: $(ROUTE_STAMP)
+final: $(FINISH_STAMP)
 
 $(PLATFORM_STAMP):
 	rm -f $(PLATFORM_BUILD)/stack.*
@@ -79,9 +105,50 @@ $(PLACE_STAMP): | $(PDN_STAMP)
 	IMAGE_ODB=$(FLOW_BUILD)/place.odb IMAGE_PNG=$(FLOW_BUILD)/place.png openroad -python -exit flow/common/image.py
 	touch $@
 
+$(CTS_STAMP): | $(PLACE_STAMP)
+	rm -f $(FLOW_BUILD)/cts.[0-9a-f]*
+	$(OPENROAD) flow/kanawha_ldc/cts.tcl > $(FLOW_BUILD)/cts.log 2>&1 || (tail -20 $(FLOW_BUILD)/cts.log; exit 1)
+	grep -E '^cts: (before|after)' $(FLOW_BUILD)/cts.log
+	$(call corner_reports,cts.odb,cts,placement)
+	touch $@
+
+$(GLOBAL_ROUTE_STAMP): | $(CTS_STAMP)
+	rm -f $(FLOW_BUILD)/global_route.[0-9a-f]*
+	$(OPENROAD) flow/kanawha_ldc/global_route.tcl > $(FLOW_BUILD)/global_route.log 2>&1 || (tail -20 $(FLOW_BUILD)/global_route.log; exit 1)
+	grep -E '^route:' $(FLOW_BUILD)/global_route.log
+	sed -n '/GRT-0096/,/GRT-0014/p' $(FLOW_BUILD)/global_route.log | tail -14
+	touch $@
+
+$(ROUTE_STAMP): | $(GLOBAL_ROUTE_STAMP)
+	rm -f $(FLOW_BUILD)/route.[0-9a-f]*
+	$(OPENROAD) flow/kanawha_ldc/route.tcl > $(FLOW_BUILD)/route.log 2>&1 || (tail -20 $(FLOW_BUILD)/route.log; exit 1)
+	grep -E 'DPL-0001|DRT-0198|DRT-0199|Total wire length|Total number of violations' $(FLOW_BUILD)/route.log | tail -8
+	touch $@
+
+$(FINISH_STAMP): | $(ROUTE_STAMP)
+	rm -f $(FLOW_BUILD)/finish.[0-9a-f]*
+	$(OPENROAD) flow/kanawha_ldc/finish.tcl > $(FLOW_BUILD)/finish.log 2>&1 || (tail -20 $(FLOW_BUILD)/finish.log; exit 1)
+	grep -E '^finish:' $(FLOW_BUILD)/finish.log
+	$(PYTHON_EXE) flow/common/stream_gds.py --def $(FLOW_BUILD)/final.def --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	  --lef $(STREAM_LEFS) --gds $(STREAM_GDS) --top kanawha_ldc --allow-empty 'fakeram_256x(128|64)' \
+	  --out $(FLOW_BUILD)/final.gds > $(FLOW_BUILD)/gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/gds.log; exit 1)
+	grep -E 'ERROR|black box|wrote' $(FLOW_BUILD)/gds.log
+	$(PYTHON_EXE) scripts/layer_census.py $(FLOW_BUILD)/final.gds --out $(FLOW_BUILD)/final/layer_census.rst
+	$(PYTHON_EXE) flow/common/gds_image.py $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
+	$(call corner_reports,final.odb,final,extracted)
+	export CHECK_ODB=$(FLOW_BUILD)/final.odb; $(call run_openroad,scripts/check_floorplan.tcl,$(FLOW_BUILD)/final/check_floorplan.rpt)
+	touch $@
+
+# Shift a pattern through every chain of the routed netlist
+scan-shift: $(FINISH_STAMP)
+	python3 scripts/scan_shift_sim.py --netlist $(FLOW_BUILD)/final.v --chains $(FLOW_BUILD)/scan_chains.txt --work $(FLOW_BUILD)/scan_shift
+
+# Build what sign-off reads from the layout and shift through the chains
+signoff-layout: $(FINISH_STAMP) scan-shift
+
 # Runs through global placement and fails on an unconstrained endpoint, an unmatched constraint,
 # an illegal macro, an unconnected supply or a floorplan miss
-flow-ci: $(GLOBAL_PLACE_STAMP) test-floorplan-check test-check-ci test-chain-check
+flow-ci: $(GLOBAL_PLACE_STAMP) test-floorplan-check test-check-ci test-chain-check test-layer-census
 	export CHECK_ODB=$(FLOW_BUILD)/global_place.odb; $(call run_openroad,flow/kanawha_ldc/check_ci.tcl,$(FLOW_BUILD)/check_ci.log)
 	export CHECK_ODB=$(FLOW_BUILD)/global_place.odb; $(call run_openroad,scripts/check_floorplan.tcl,$(FLOW_BUILD)/check_floorplan_global.log)
 
@@ -111,6 +178,15 @@ test-chain-check: $(GLOBAL_PLACE_STAMP)
 	grep -q '^MISS  chain scan_in\[2\] .*reaches no scan output' $(FLOW_BUILD)/tests/chain_bad.log
 	grep -q '^MISS  chain scan_in.*ends on the synchronizer stage' $(FLOW_BUILD)/tests/chain_bad.log
 	@echo "test-chain-check: the check failed on the bad chains as expected"
+
+# The layer census must fail on a layout with shapes on M8 and V7
+test-layer-census:
+	mkdir -p $(FLOW_BUILD)/tests
+	$(PYTHON_EXE) tests/cases/layer_census_bad.py $(FLOW_BUILD)/tests/layer_census_bad.gds
+	! $(PYTHON_EXE) scripts/layer_census.py $(FLOW_BUILD)/tests/layer_census_bad.gds --out $(FLOW_BUILD)/tests/layer_census_bad.rst > $(FLOW_BUILD)/tests/layer_census_bad.log 2>&1
+	grep -q '^layer_census: M8 (80/\*) 1 shapes: FAIL' $(FLOW_BUILD)/tests/layer_census_bad.log
+	grep -q '^layer_census: V7 (75/\*) 1 shapes: FAIL' $(FLOW_BUILD)/tests/layer_census_bad.log
+	@echo "test-layer-census: the census failed on the bad layout as expected"
 
 # The CI checks must fail on a placement with a loose macro and a cell off its supply
 test-check-ci: $(GLOBAL_PLACE_STAMP)

@@ -5,3 +5,6 @@ place_01c,2026-12-25,9bbcbdc,place,0.054,0.000,0.020,0,,7865,57815,RTL 4ed8f7f w
 place_01d,2026-12-25,9bbcbdc,place,0.050,0.000,0.020,,,,57825,place_01c plus a repair_design and legalization after mirroring (now in place.tcl); no slew miss; not routed globally
 place_01e,2026-12-25,1b63e20,global_place,,,,,,6936,52231,flow-ci on RTL ba064a4; die 307.584 x 192.240 um; pin channels 12.96 um; all checks pass; 8.9 min on 8 threads
 place_02,2026-12-25,4147c8e,place,0.057,0.000,0.012,0,,7626,50600,scan swap and stitch in the flow (16 chains); hold with ideal clocks; flow-ci about 8 min on 8 threads
+cts_01a,2026-12-25,4147c8e,cts,,,-0.390,,,,,scan_en given an input delay against the built tree: 10254 hold misses on SE pins before repair; rerun with the enable left untimed
+cts_01b,2026-12-25,4147c8e,cts,0.013,0.000,0.014,,,8222,,SS setup and FF hold read per corner with placement parasitics; 5280 hold buffers; TT clock-pin slew 56.7 ps; clk_core arrivals within 28.4 ps of the mean
+route_01,2026-12-25,4147c8e,final,0.014,0.000,-0.034,0,0,8247,57472,extracted SS setup and SS hold; FF hold -0.017; 3 scan_in hold misses; TT clock-pin slew 65.0 ps on one leaf with two memories; 6 slew misses at SS; layer census pass

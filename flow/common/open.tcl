@@ -33,3 +33,15 @@ proc read_constraints {sdc} {
     error "read_sdc $sdc: $warnings warnings"
   }
 }
+
+# Read the Liberty of several corners, so that repair sees setup and hold at each
+proc read_corner_timing {corners} {
+  global macro_libs
+  suppress_message STA 1212
+  define_corners {*}[string tolower $corners]
+  foreach corner $corners {
+    foreach lib [concat [corner_libs $corner] $macro_libs] {
+      read_liberty -corner [string tolower $corner] $lib
+    }
+  }
+}

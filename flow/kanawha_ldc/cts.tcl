@@ -1,0 +1,113 @@
+# Kanawha-LDC clock tree
+source [file join [file dirname [info script]] setup.tcl]
+source $root/flow/common/open.tcl
+set_thread_count $threads
+set out_dir $build_dir/cts
+file mkdir $out_dir
+
+read_physical
+read_corner_timing {SS FF}
+read_db $build_dir/place.odb
+read_constraints $sdc_func
+source $derived_dir/setRC.tcl
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# The platform estimates clock wires at 51 ohm/um, while the tree runs on M5 at 19.
+set_wire_rc -clock -layer M5
+
+# Take the memories off their clock nets.
+# The tree builder would put them on a macro tree of their own, clocked well before the registers.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend memory_clocks [list $inst [$pin getNet]]
+    $pin disconnect
+  }
+}
+puts "cts: [llength $memory_clocks] memory clock pins taken off their nets"
+
+# Build the trees
+set tree_buffer BUFx12_ASAP7_75t_L
+clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] \
+  -sink_clustering_enable -repair_clock_nets
+
+# Hang each memory on the leaf of its clock's register tree nearest its clock pin
+foreach entry $memory_clocks {
+  lassign $entry inst root
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set nearest ""
+  set nearest_distance 0
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      set output [$load getFirstOutput]
+      if {[string match BUF* $master] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$registers == 0 || $driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "cts: no register leaf under [$root getName] for [$inst getName]"
+  }
+  $pin connect $nearest
+  puts [format "cts: %-45s on %-28s %6.1f um from its driver" [$inst getName] [$nearest getName] \
+          [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
+}
+repair_clock_nets
+detailed_placement
+
+# Read the constraints again, now that the port budgets count from the registers' mean arrival
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+
+# Free the scan enable, so that shift paths get hold repair.
+# The enable is given no input delay: it is static in each mode, and timing it against the built tree would buffer every flop's SE pin.
+unset_case_analysis [get_ports scan_en]
+
+estimate_parasitics -placement
+report_clock_skew > $out_dir/skew_before_repair.rpt
+foreach corner {ss ff} {
+  puts "cts: before repair at $corner: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $corner max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $corner min]]] ps"
+}
+
+# Repair setup and hold at both corners.
+# The hold margin covers the difference between these estimates and extracted wires.
+repair_timing -setup -hold -hold_margin 15 -repair_tns 100
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report each corner
+foreach corner {ss ff} {
+  puts "cts: after repair at $corner: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $corner max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $corner min]]] ps"
+  report_checks -scenes $corner -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $out_dir/setup_$corner.rpt
+  report_checks -scenes $corner -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 > $out_dir/hold_$corner.rpt
+}
+report_clock_skew > $out_dir/skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
+tee -file $out_dir/utilization.rpt {report_design_area}
+write_db $build_dir/cts.odb
