@@ -74,8 +74,10 @@ module ldc_window_loader #(
   logic [1:0]   start_delay;
   logic [SEGMENT_WORDS-1:0] load_copy;
 
-  logic [15:0] shadow [ENTRIES];
-  logic [15:0] window [ENTRIES];
+  // Packed, so that synthesis keeps one flip-flop name for each entry's bit
+  // and the netlist can be paired with the RTL register by register
+  logic [ENTRIES-1:0][15:0] shadow;
+  logic [ENTRIES-1:0][15:0] window;
 
   // Gate the loader and the window while no pass runs
   ldc_clock_gate u_loader_gate (

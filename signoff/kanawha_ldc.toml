@@ -51,10 +51,10 @@ name = "fakeram_256x64"
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in and stitched after synthesis; the RTL ties scan_out to 0"
+reason = "scan flip-flops are swapped in and stitched after synthesis, and the RTL ties scan_out to 0; scan_mode stays free because the RTL's reset bypass is the same in the netlist, and the bench resets in scan mode"
 
 # Inputs that the design leaves unread
 [[allow]]
