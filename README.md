@@ -7,25 +7,34 @@ and sends the LED drive codes and the predicted luminance out on two streams.
 It is one flat block, `kanawha_ldc`, in ASAP7 on a seven-metal stack (M1 to M7)
 at 891 MHz, with about 50,000 cells and 13 SRAM macros.
 
-![Placed layout](runs/place_01.png)
+![Routed layout](runs/route_01.png)
 
-The block is **not signed off**. The design is placed; clock trees, routing,
-the GDS and the full sign-off run are still to come.
+The block is **not signed off**. The first layout is routed on M2 to M7 with
+no router violation and has a GDS with no shape above M7 (run route_01), but
+it still misses hold on three scan inputs and the clock-pin slew on one leaf,
+and the full sign-off run has not yet passed. `signoff/pending` lists every
+known miss.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Solve time, last statistic to last drive code | 891,000 cycles | 777,660 cycles | bench `test=workload`, commit 4147c8e |
-| Synthesized cells | about 50,000 (at most 150,000) | 54,153 (50,599 logic) at 12 lanes | runs/synth-lanes.rst |
-| Utilization of the L at the floorplan | 52% | 52.3% | runs/place_01.rst, run place_01e |
-| clk_core setup at SS after placement | within 5% of the period (-56 ps) | +54 ps | runs/place_01.rst, run place_01c |
+| Solve time, last statistic to last drive code | 891,000 cycles | 777,660 cycles | bench `test=workload`, commit 65584dc |
+| Synthesized cells | about 50,000 (at most 150,000) | 51,187 (47,873 logic) at 12 lanes | CI flow, commit 174b0ec |
+| Utilization of the L at the floorplan | 52% | 52.1% | CI flow, commit 174b0ec |
+| clk_core setup at SS after placement, with scan | within 5% of the period (-56 ps) | +57 ps | runs/place_02.rst |
+| Setup at SS, routed and extracted | 0 ps | +13.8 ps | runs/route_01.rst |
+| Hold at SS and FF, routed and extracted | 0 ps | -34.2 ps (SS), -16.9 ps (FF), three scan inputs | runs/route_01.rst |
+| Clock-pin slew at TT | 60 ps | 65.0 ps on one leaf | runs/route_01.rst |
+| Scan chains | at most 500 flip-flops, one clock each | 16 chains, 315 to 468 | runs/place_02.rst |
 | Strap occupancy M6 / M7 | 15% / 25% | 7.0% / 3.9% | runs/place_01.rst |
-| SLVT share of cells | 32% | 5.3% after placement | runs/place_01.rst |
-| Mutants caught | 85% / 70% | 83% / passed | `make function` (open) |
-| Setup and hold at SS and FF, routed | 0 ps | not run yet | |
+| SLVT share of cells | 32% | 9.9% after placement | CI `test-vt-mix`, commit 174b0ec |
+| Layers of the GDS | none on M8, M9, V7, V8 | none | runs/route_01.rst |
+| Router violations | 0 | 0 | runs/route_01.rst |
+| Line and branch coverage | 90% | 100% (one exclusion) | `make function`, commit 65584dc |
+| Mutants caught | 85% / 70% | 83% / 95% | `make function` (open) |
 | Static IR drop | 3% | not run yet | |
-| DRC, LVS, GDS layer census | clean, no M8/M9/V7/V8 | not run yet | |
+| DRC and LVS of the GDS | clean | not run yet | |
 
 ## Using the repository
 
