@@ -14,7 +14,7 @@ help:
 	@echo "make bench       signoff lock, design and bench on the RTL"
 	@echo "make function    bench, coverage and mutants"
 	@echo "make place       synthesis, floorplan, power grid and placement"
-	@echo "make signoff     the whole flow to GDS and the full sign-off run"
+	@echo "make signoff     the whole flow to GDS, the full sign-off run and the own checks"
 
 # Reference model
 model-test:
@@ -37,5 +37,12 @@ early: flow-ci
 
 -include flow.mk
 -include checks.mk
+
+# Full sign-off: layout from a clean checkout, the sign-off command, then the own checks
+signoff: signoff-layout power-sources
+	status=0; \
+	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/kanawha_ldc || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 test: model-test function flow-ci early reset-x test-reset-x test-vt-mix
