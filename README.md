@@ -57,4 +57,5 @@ CI runs `.ci/run`, which calls `make test`.
 - `doc/interface.rst`: ports, registers and behaviour, enough to verify from
 - `doc/verification.rst`: the reference model, the bench and its runs
 - `doc/design_review.rst`: review cases and the runs that cover them
+- `doc/signoff.rst`: the sign-off run, the open items and the own checks
 - `runs/`: the run table and a record of each run that decided something
