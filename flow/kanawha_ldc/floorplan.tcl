@@ -50,6 +50,12 @@ for {set step 0} {$step < 60} {incr step} {
 set x_grid 1.728
 set y_grid 2.16
 set die_height [expr {$y_grid * round($high / $y_grid)}]
+
+# Keep the outline of the RTL freeze, and report the height that the area alone would give
+if {[info exists frozen_die_height]} {
+  puts [format "Outline fixed at RTL freeze: die height %.3f um, %.3f um from the cell area" $frozen_die_height $die_height]
+  set die_height $frozen_die_height
+}
 set die_width [expr {$x_grid * round($aspect_ratio * $die_height / $x_grid)}]
 set notch_x [expr {$die_width - $x_grid * round($notch_width_fraction * $die_width / $x_grid)}]
 set notch_y [expr {$die_height - $y_grid * round($notch_height_fraction * $die_height / $y_grid)}]

@@ -70,6 +70,8 @@ set sync_first_stage_pattern {(^|\.)u_([A-Za-z0-9_]*sync[A-Za-z0-9_]*\.first_sta
 # Floorplan
 set site asap7sc7p5t
 set target_utilization 0.52
+# Outline fixed at RTL freeze (die height in um; the width follows from the ratio)
+set frozen_die_height 192.240
 set aspect_ratio 1.6
 set notch_width_fraction 0.40
 set notch_height_fraction 0.45
