@@ -36,6 +36,20 @@ known miss.
 | Static IR drop | 3% | not run yet | |
 | DRC and LVS of the GDS | clean | not run yet | |
 
+## RTL freeze
+
+The RTL is frozen at commit 65584dc. The freeze fixes the outline:
+
+| Item | Value |
+| --- | --- |
+| Bounding box | 307.584 x 192.240 um (1.600:1) |
+| Notch, northeast corner | 122.688 x 86.400 um (39.9% of the width, 44.9% of the height) |
+| Core L | 46,836 um2 |
+| Starting utilization of the L | 52.1% (cells and macros at synthesis) |
+
+After the freeze every RTL change needs a reason from a report, a review or a
+failing test, stated in its commit.
+
 ## Using the repository
 
 You need the tools installed on this machine: the `signoff` command (the
