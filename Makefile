@@ -45,4 +45,4 @@ signoff: signoff-layout power-sources
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-test: model-test function flow-ci early reset-x test-reset-x test-vt-mix
+test: model-test function flow-ci early reset-x test-reset-x test-vt-mix test-strap-occupancy

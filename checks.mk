@@ -6,7 +6,7 @@ FINAL_GDS ?= build/flow/kanawha_ldc/final.gds
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 1
 POWER_SOURCES := build/signoff_cfg/kanawha_ldc.power.toml
 
-.PHONY: own-checks reset-x vt-mix layer-census test-own-checks test-reset-x test-vt-mix power-sources
+.PHONY: own-checks reset-x vt-mix layer-census test-own-checks test-reset-x test-vt-mix test-strap-occupancy power-sources
 
 reset_x_command = python3 scripts/reset_x_sim.py --work $(CHECKS_BUILD)/reset_x 2>&1 | tee $(CHECKS_BUILD)/reset_x.log
 vt_mix_command = CHECK_ODB=$(FINAL_ODB) $(CHECK_OPENROAD) scripts/vt_mix.tcl 2>&1 | grep -v '^\[INFO ODB' | tee $(CHECKS_BUILD)/vt_mix.rpt
@@ -38,7 +38,7 @@ layer-census:
 	$(layer_census_command)
 
 # Each own check must fail on its bad case
-test-own-checks: test-reset-x test-vt-mix test-layer-census
+test-own-checks: test-reset-x test-vt-mix test-layer-census test-strap-occupancy
 
 test-reset-x:
 	mkdir -p $(CHECKS_BUILD)/tests
@@ -67,3 +67,13 @@ $(POWER_SOURCES): $(PDN_STAMP)
 
 power-sources: $(POWER_SOURCES)
 	cp $(POWER_SOURCES) signoff/kanawha_ldc.power.toml
+
+# The strap occupancy check must fail on a grid with extra M7 straps
+test-strap-occupancy: $(PDN_STAMP)
+	mkdir -p $(CHECKS_BUILD)/tests
+	CHECK_ODB=$(FLOW_BUILD)/pdn.odb BAD_ODB=$(CHECKS_BUILD)/tests/strap_bad.odb \
+	  $(CHECK_OPENROAD) tests/cases/strap_bad.tcl > $(CHECKS_BUILD)/tests/strap_bad_edit.log 2>&1
+	! CHECK_ODB=$(CHECKS_BUILD)/tests/strap_bad.odb $(CHECK_OPENROAD) scripts/strap_occupancy.tcl > $(CHECKS_BUILD)/tests/strap_bad.log 2>&1
+	grep -E '^strap_bad' $(CHECKS_BUILD)/tests/strap_bad_edit.log
+	grep -E '^M7 .*MISS' $(CHECKS_BUILD)/tests/strap_bad.log
+	@echo "test-strap-occupancy: the check failed on a grid with extra M7 straps, as expected"
