@@ -1,6 +1,7 @@
 """GDS from the routed DEF and the kit's cell layouts"""
 
 import argparse
+import os
 import re
 import sys
 
@@ -27,7 +28,11 @@ def main():
     technology = db.Technology()
     technology.load(arguments.tech)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = arguments.lef
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in arguments.lef]
+
+    # Leave out the placement blockages, which the reader would draw on a device layer
+    options.lefdef_config.produce_placement_blockages = False
+    options.lefdef_config.produce_blockages = False
     layout = db.Layout()
     step(f"reading {arguments.def_file}")
     layout.read(arguments.def_file, options)
@@ -52,6 +57,11 @@ def main():
 
     # Stop on a cell without layout, unless allowed, and on an orphan
     errors = 0
+    signal_vias = sum(1 for instance in final_top.each_inst() if re.fullmatch(r"(?:VIA_)?VIA\d\d.*", instance.cell.name))
+    step(f"{signal_vias} instances of the technology LEF's vias in {arguments.top}")
+    if signal_vias == 0:
+        step("ERROR the top cell holds none of the technology LEF's vias, so the LEF was not read")
+        errors += 1
     allowed = re.compile(arguments.allow_empty) if arguments.allow_empty else None
     for cell in final.each_cell():
         if cell.is_empty():
