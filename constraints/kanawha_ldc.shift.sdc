@@ -70,13 +70,8 @@ set_output_delay {*}$outside -max 5000 [get_ports {scan_out[0] scan_out[1]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[0] scan_out[1]}]
 
 # Resets
-set_input_delay -clock clk_core 0 [get_ports rst_core_n]
-set_input_delay -clock clk_pix 0 [get_ports rst_pix_n]
-set_input_delay -clock clk_apb 0 [get_ports rst_apb_n]
-
-# The resets are asserted asynchronously and released through synchronizers, so their ports are bounded to one core period and carry no hold check.
-set_max_delay -ignore_clock_latency 1122 -from [get_ports {rst_core_n rst_pix_n rst_apb_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_pix_n rst_apb_n}]
+# The resets are held released while the chains shift: a scan flip-flop takes SI while scan_en is 1, so a reset changes nothing here, and its paths are timed in the functional mode.
+set_case_analysis 1 [get_ports {rst_core_n rst_pix_n rst_apb_n}]
 
 # Crossings
 # Pixel to core through the statistics FIFO, whose pointers are Gray-coded and synchronized, so the crossing is bounded to one core period with no hold check.
