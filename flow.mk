@@ -15,7 +15,8 @@ stage_hash = $(shell echo '$(2) $(call content_hash,$(1))' | sha256sum | cut -c1
 
 RTL_FILES ?= $(wildcard rtl/*.sv)
 FLOW_COMMON := flow/kanawha_ldc/setup.tcl flow/common/open.tcl
-SDC_FILES := constraints/kanawha_ldc.func.sdc constraints/kanawha_ldc.shift.sdc
+# The stages read the functional constraints alone
+SDC_FILES := constraints/kanawha_ldc.func.sdc
 
 PLATFORM_HASH := $(call stage_hash,scripts/derive_stack.py)
 SYNTH_HASH := $(call stage_hash,$(RTL_FILES) flow/kanawha_ldc/setup.tcl flow/kanawha_ldc/synth.tcl,$(RTL_FILES))
@@ -28,7 +29,8 @@ CTS_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) flow/kanawha_ldc/cts.t
 GLOBAL_ROUTE_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) flow/kanawha_ldc/global_route.tcl,$(CTS_HASH))
 ROUTE_HASH := $(call stage_hash,$(FLOW_COMMON) flow/kanawha_ldc/route.tcl,$(GLOBAL_ROUTE_HASH))
 GDS_FILES := flow/common/stream_gds.py flow/common/gds_image.py scripts/layer_census.py
-FINISH_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) $(REPORT_FILES) $(GDS_FILES) flow/kanawha_ldc/finish.tcl,$(ROUTE_HASH))
+POST_ROUTE_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) flow/kanawha_ldc/post_route.tcl,$(ROUTE_HASH))
+FINISH_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) $(REPORT_FILES) $(GDS_FILES) flow/kanawha_ldc/finish.tcl,$(POST_ROUTE_HASH))
 
 PLATFORM_STAMP := $(PLATFORM_BUILD)/stack.$(PLATFORM_HASH)
 SYNTH_STAMP := $(FLOW_BUILD)/synth.$(SYNTH_HASH)
@@ -39,6 +41,7 @@ PLACE_STAMP := $(FLOW_BUILD)/place.$(PLACE_HASH)
 CTS_STAMP := $(FLOW_BUILD)/cts.$(CTS_HASH)
 GLOBAL_ROUTE_STAMP := $(FLOW_BUILD)/global_route.$(GLOBAL_ROUTE_HASH)
 ROUTE_STAMP := $(FLOW_BUILD)/route.$(ROUTE_HASH)
+POST_ROUTE_STAMP := $(FLOW_BUILD)/post_route.$(POST_ROUTE_HASH)
 FINISH_STAMP := $(FLOW_BUILD)/finish.$(FINISH_HASH)
 
 # Kit views for streaming
@@ -53,7 +56,7 @@ corner_reports = for corner in SS TT FF; do \
 	  cat $(FLOW_BUILD)/$(2)/$$corner/summary.rpt; \
 	done
 
-.PHONY: platform synth floorplan pdn place cts global_route route final scan-shift signoff-layout flow-ci floorplan-check strap-occupancy test-floorplan-check test-check-ci test-chain-check test-layer-census
+.PHONY: platform synth floorplan pdn place cts global_route route post_route final scan-shift signoff-layout flow-ci floorplan-check strap-occupancy test-floorplan-check test-check-ci test-chain-check test-layer-census
 
 platform: $(PLATFORM_STAMP)
 synth: $(SYNTH_STAMP)
@@ -63,6 +66,7 @@ place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
 global_route: $(GLOBAL_ROUTE_STAMP)
 route: $(ROUTE_STAMP)
+post_route: $(POST_ROUTE_STAMP)
 final: $(FINISH_STAMP)
 
 $(PLATFORM_STAMP):
@@ -125,7 +129,13 @@ $(ROUTE_STAMP): | $(GLOBAL_ROUTE_STAMP)
 	grep -E 'DPL-0001|DRT-0198|DRT-0199|Total wire length|Total number of violations' $(FLOW_BUILD)/route.log | tail -8
 	touch $@
 
-$(FINISH_STAMP): | $(ROUTE_STAMP)
+$(POST_ROUTE_STAMP): | $(ROUTE_STAMP)
+	rm -f $(FLOW_BUILD)/post_route.[0-9a-f]*
+	$(OPENROAD) flow/kanawha_ldc/post_route.tcl > $(FLOW_BUILD)/post_route.log 2>&1 || (tail -20 $(FLOW_BUILD)/post_route.log; exit 1)
+	grep -E '^post_route:|DRT-0199|RSZ-00(32|38|39)' $(FLOW_BUILD)/post_route.log
+	touch $@
+
+$(FINISH_STAMP): | $(POST_ROUTE_STAMP)
 	rm -f $(FLOW_BUILD)/finish.[0-9a-f]*
 	$(OPENROAD) flow/kanawha_ldc/finish.tcl > $(FLOW_BUILD)/finish.log 2>&1 || (tail -20 $(FLOW_BUILD)/finish.log; exit 1)
 	grep -E '^finish:' $(FLOW_BUILD)/finish.log

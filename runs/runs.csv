@@ -8,3 +8,4 @@ place_02,2026-12-25,4147c8e,place,0.057,0.000,0.012,0,,7626,50600,scan swap and 
 cts_01a,2026-12-25,4147c8e,cts,,,-0.390,,,,,scan_en given an input delay against the built tree: 10254 hold misses on SE pins before repair; rerun with the enable left untimed
 cts_01b,2026-12-25,4147c8e,cts,0.013,0.000,0.014,,,8222,,SS setup and FF hold read per corner with placement parasitics; 5280 hold buffers; TT clock-pin slew 56.7 ps; clk_core arrivals within 28.4 ps of the mean
 route_01,2026-12-25,4147c8e,final,0.014,0.000,-0.034,0,0,8247,57472,extracted SS setup and SS hold; FF hold -0.017; 3 scan_in hold misses; TT clock-pin slew 65.0 ps on one leaf with two memories; 6 slew misses at SS; layer census pass
+route_02,2026-12-25,65584dc,final,-0.009,-0.079,0.008,0,0,8359,58935,extracted SS setup and FF hold; memory clock buffers and a repair and full reroute on extracted wires; TT clock-pin slew 52.4 ps; 33 slew misses at SS; clk_core arrivals within 56.0 ps of the mean

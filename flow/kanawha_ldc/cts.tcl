@@ -33,7 +33,7 @@ set tree_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] \
   -sink_clustering_enable -repair_clock_nets
 
-# Hang each memory on the leaf of its clock's register tree nearest its clock pin
+# Find for each memory the leaf of its clock's register tree nearest its clock pin
 foreach entry $memory_clocks {
   lassign $entry inst root
   set pin [$inst findITerm clk]
@@ -72,10 +72,22 @@ foreach entry $memory_clocks {
   if {$nearest eq ""} {
     error "cts: no register leaf under [$root getName] for [$inst getName]"
   }
-  $pin connect $nearest
-  puts [format "cts: %-45s on %-28s %6.1f um from its driver" [$inst getName] [$nearest getName] \
+
+  # Drive the memory from a buffer of its own beside the leaf buffer and fed like it.
+  # Its clock pin loads 25 fF, as much as a leaf of registers, and on the leaf net it slowed the registers' clock edge.
+  set leaf_buffer [[$nearest getFirstOutput] getInst]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_memory_[$inst getId]"]
+  set net [odb::dbNet_create $block "clknet_memory_[$inst getId]"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation {*}[$leaf_buffer getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %-45s beside %-28s %6.1f um from its driver" [$inst getName] [$nearest getName] \
           [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
 }
+global_connect
 repair_clock_nets
 detailed_placement
 

@@ -6,8 +6,17 @@ set out_dir $build_dir/final
 file mkdir $out_dir
 
 read_physical
-read_db $build_dir/route.odb
+read_db $build_dir/post_route.odb
 
+# Fill every gap that repair left, decap cells first, in the flavour of the neighbours
+set fill_cells {}
+foreach tag $vt_tags {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}
+filler_placement -prefix FILL_ $fill_cells
+global_connect
 check_placement -verbose
 
 # Stop on an unrouted net
