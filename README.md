@@ -9,32 +9,37 @@ at 891 MHz, with about 50,000 cells and 13 SRAM macros.
 
 ![Routed layout](runs/route_01.png)
 
-The block is **not signed off**. The first layout is routed on M2 to M7 with
-no router violation and has a GDS with no shape above M7 (run route_01), but
-it still misses hold on three scan inputs and the clock-pin slew on one leaf,
-and the full sign-off run has not yet passed. `signoff/pending` lists every
-known miss.
+The block is **not signed off**. The first full sign-off run, on a layout
+built from a clean checkout, passed 20 checks and failed gate-level
+simulation, setup at SS by 19 ps, clock-pin slew, slews and port buffers, the
+VSS drop, DRC and LVS (runs/signoff_01.rst). LVS and the shift-mode timing pass
+after the fixes that followed; `signoff/pending` lists every miss that is still
+open, with its figure.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Solve time, last statistic to last drive code | 891,000 cycles | 777,660 cycles | bench `test=workload`, commit 65584dc |
-| Synthesized cells | about 50,000 (at most 150,000) | 51,187 (47,873 logic) at 12 lanes | CI flow, commit 174b0ec |
+| Solve time, last statistic to last drive code | 891,000 cycles | 777,660 cycles | runs/signoff_01.rst (bench `test=workload`) |
+| Synthesized cells | about 50,000 (at most 150,000) | 51,623 (48,286 logic) at 12 lanes | runs/signoff_01.rst |
 | Utilization of the L at the floorplan | 52% | 52.1% | CI flow, commit 174b0ec |
 | clk_core setup at SS after placement, with scan | within 5% of the period (-56 ps) | +57 ps | runs/place_02.rst |
-| Setup at SS, routed and extracted | 0 ps | +13.8 ps | runs/route_01.rst |
-| Hold at SS and FF, routed and extracted | 0 ps | -34.2 ps (SS), -16.9 ps (FF), three scan inputs | runs/route_01.rst |
-| Clock-pin slew at TT | 60 ps | 65.0 ps on one leaf | runs/route_01.rst |
-| Scan chains | at most 500 flip-flops, one clock each | 16 chains, 315 to 468 | runs/place_02.rst |
+| Setup at SS, TT, FF (func, extracted) | 0 ps | -19.0, +140.0, +225.9 ps | runs/signoff_01.rst (open) |
+| Setup in shift | 0 ps | met after commit 692a54d | runs/signoff_01.rst |
+| Hold, worst corner | 0 ps | +0.8 ps (FF) | runs/signoff_01.rst |
+| Clock-pin slew at TT | 60 ps | 64.5 ps on three pins | runs/signoff_01.rst (open) |
+| Port register skew | 5% of the period or 30 ps | 55.3 ps spread, within 5% | runs/signoff_01.rst |
+| Scan chains | at most 500 flip-flops, one clock each | 16 chains, 315 to 469; shift simulation 16 of 16 | runs/place_02.rst, runs/signoff_01.rst |
 | Strap occupancy M6 / M7 | 15% / 25% | 7.0% / 3.9% | runs/place_01.rst |
 | SLVT share of cells | 32% | 9.9% after placement | CI `test-vt-mix`, commit 174b0ec |
+| Static IR drop | 3% | 3.76% on VSS, VDD within | runs/signoff_01.rst (open) |
 | Layers of the GDS | none on M8, M9, V7, V8 | none | runs/route_01.rst |
-| Router violations | 0 | 0 | runs/route_01.rst |
-| Line and branch coverage | 90% | 100% (one exclusion) | `make function`, commit 65584dc |
+| Router violations | 0 | 0 | runs/signoff_01.rst |
+| LVS | clean | 7 of 7 after commit 90e0381 | runs/signoff_01.rst |
+| DRC | clean | not judged on a GDS with vias yet | (open) |
+| Power on the workload | | 97.8 mW (estimate, typical macro views) | runs/signoff_01.rst |
+| Line and branch coverage | 90% | 100% (one exclusion) | `make function` |
 | Mutants caught | 85% / 70% | 83% / 95% | `make function` (open) |
-| Static IR drop | 3% | not run yet | |
-| DRC and LVS of the GDS | clean | not run yet | |
 
 ## RTL freeze
 
