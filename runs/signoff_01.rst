@@ -11,6 +11,13 @@ The scan shift simulation (``make scan-shift``) passed on the routed netlist::
 
     16 passed, 0 failed
 
+The own checks (``make own-checks``, on the GDS streamed again after commit
+90e0381) passed::
+
+    reset_x: PASS 2349 samples of 32 controls, none unknown
+    PASS  slvt_share 5.52% of the standard cells, at most 32.0%
+    layer_census: PASS
+
 Verdict
 -------
 

@@ -31,9 +31,9 @@ open, with its figure.
 | Port register skew | 5% of the period or 30 ps | 55.3 ps spread, within 5% | runs/signoff_01.rst |
 | Scan chains | at most 500 flip-flops, one clock each | 16 chains, 315 to 469; shift simulation 16 of 16 | runs/place_02.rst, runs/signoff_01.rst |
 | Strap occupancy M6 / M7 | 15% / 25% | 7.0% / 3.9% | runs/place_01.rst |
-| SLVT share of cells | 32% | 9.9% after placement | CI `test-vt-mix`, commit 174b0ec |
+| SLVT share of cells | 32% | 5.52% in the routed layout | runs/signoff_01.rst |
 | Static IR drop | 3% | 3.76% on VSS, VDD within | runs/signoff_01.rst (open) |
-| Layers of the GDS | none on M8, M9, V7, V8 | none | runs/route_01.rst |
+| Layers of the GDS | none on M8, M9, V7, V8 | none | runs/signoff_01.rst |
 | Router violations | 0 | 0 | runs/signoff_01.rst |
 | LVS | clean | 7 of 7 after commit 90e0381 | runs/signoff_01.rst |
 | DRC | clean | not judged on a GDS with vias yet | (open) |
