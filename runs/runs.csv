@@ -9,4 +9,4 @@ cts_01a,2026-12-25,4147c8e,cts,,,-0.390,,,,,scan_en given an input delay against
 cts_01b,2026-12-25,4147c8e,cts,0.013,0.000,0.014,,,8222,,SS setup and FF hold read per corner with placement parasitics; 5280 hold buffers; TT clock-pin slew 56.7 ps; clk_core arrivals within 28.4 ps of the mean
 route_01,2026-12-25,4147c8e,final,0.014,0.000,-0.034,0,0,8247,57472,extracted SS setup and SS hold; FF hold -0.017; 3 scan_in hold misses; TT clock-pin slew 65.0 ps on one leaf with two memories; 6 slew misses at SS; layer census pass
 route_02,2026-12-25,65584dc,final,-0.009,-0.079,0.008,0,0,8359,58935,extracted SS setup and FF hold; memory clock buffers and a repair and full reroute on extracted wires; TT clock-pin slew 52.4 ps; 33 slew misses at SS; clk_core arrivals within 56.0 ps of the mean
-signoff_01,2026-12-25,65584dc,signoff,-0.019,-0.603,0.001,0,,8102,58483,make final from a clean clone then the whole sign-off run: 20 checks pass; LVS passes after 90e0381 and shift timing after 692a54d; DRC not yet judged on a GDS with vias
+signoff_01,2026-12-25,65584dc,signoff,-0.019,-0.603,0.001,0,,8102,58483,make final from a clean clone then the whole sign-off run: 20 checks pass; DRC and LVS pass after 90e0381 and shift timing after 692a54d

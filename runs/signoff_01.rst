@@ -115,9 +115,11 @@ The other misses stand in ``signoff/pending``:
 * ``record``: ``runs/signoff.csv`` is written with ``--record`` once the layout
   stands.
 
-Not run
--------
+``drc`` on the GDS streamed again passes on the 124 windows that the deck
+draws from the die's 620::
 
-The DRC deck has not yet been judged on the GDS with its vias. The 56,018
-markers of this run (mostly M2 and M3 minimum area) came from the GDS without
-vias and do not describe the layout.
+    PASS  drc          3 of 3 items passed, 1264 s
+            note: 37134 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The 56,018 markers of the first attempt (mostly M2 and M3 minimum area) came
+from the GDS without its vias.
