@@ -450,6 +450,26 @@ module kanawha_ldc_tb;
   // Resets
   longint stats_accepted_at_reset = 0;
 
+  // Reset and scan-mode levels that the tests ask for
+  logic core_reset_request_n = 1'b1;
+  logic pix_reset_request_n = 1'b1;
+  logic apb_reset_request_n = 1'b1;
+  logic scan_mode_request = 1'b0;
+
+  // Drive the reset and scan-mode ports from a module process
+  // A gate that only these ports feed keeps its first value in the netlist if a
+  // class method writes them, since the simulator never re-evaluates logic whose
+  // inputs only class methods write.
+  initial begin
+    forever begin
+      @(core_reset_request_n, pix_reset_request_n, apb_reset_request_n, scan_mode_request);
+      rst_core_n = core_reset_request_n;
+      rst_pix_n = pix_reset_request_n;
+      rst_apb_n = apb_reset_request_n;
+      scan_mode = scan_mode_request;
+    end
+  end
+
   // Resets swept over the phases of a statistics beat and of a commit crossing
   localparam int STATS_PHASES = 24;
   localparam real STATS_PHASE_NS = 0.29;
@@ -677,15 +697,15 @@ module kanawha_ldc_tb;
       stats_accepted_at_reset = stats_accepted;
       if (apb) committed_since_apb_reset = 1'b0;
       if (core) begin
-        rst_core_n = 1'b0;
+        core_reset_request_n = 1'b0;
         note_core_reset();
       end
-      if (pix) rst_pix_n = 1'b0;
-      if (apb) rst_apb_n = 1'b0;
+      if (pix) pix_reset_request_n = 1'b0;
+      if (apb) apb_reset_request_n = 1'b0;
       fork
-        if (core) #(CORE_RESET_NS) rst_core_n = 1'b1;
-        if (pix) #(PIX_RESET_NS) rst_pix_n = 1'b1;
-        if (apb) #(APB_RESET_NS) rst_apb_n = 1'b1;
+        if (core) #(CORE_RESET_NS) core_reset_request_n = 1'b1;
+        if (pix) #(PIX_RESET_NS) pix_reset_request_n = 1'b1;
+        if (apb) #(APB_RESET_NS) apb_reset_request_n = 1'b1;
       join
     endtask
 
@@ -816,15 +836,15 @@ module kanawha_ldc_tb;
     // Power-up
     task power_up();
       #1;
-      rst_core_n = 1'b0;
-      rst_pix_n = 1'b0;
-      rst_apb_n = 1'b0;
+      core_reset_request_n = 1'b0;
+      pix_reset_request_n = 1'b0;
+      apb_reset_request_n = 1'b0;
       #1;
       checks_on = 1'b1;
       #(CORE_RESET_NS + 10.0);
-      rst_core_n = 1'b1;
-      rst_pix_n = 1'b1;
-      rst_apb_n = 1'b1;
+      core_reset_request_n = 1'b1;
+      pix_reset_request_n = 1'b1;
+      apb_reset_request_n = 1'b1;
       wait_apb(8);
       note("out of reset");
     endtask
@@ -1341,7 +1361,7 @@ module kanawha_ldc_tb;
       if (result != APB_OK || data !== model.gain_words[0]) fail("gain word 0 changed by a refused write");
 
       // Accesses while the core is in reset
-      rst_core_n = 1'b0;
+      core_reset_request_n = 1'b0;
       note_core_reset();
       wait_apb(6);
       read_status(value);
@@ -1351,7 +1371,7 @@ module kanawha_ldc_tb;
       reg_write(ADDR_IRQ_ENABLE, 32'h3);
       reg_expect(ADDR_IRQ_ENABLE, 32'h3, "IRQ_ENABLE while the core is in reset");
       reg_write(ADDR_IRQ_ENABLE, 32'h0);
-      rst_core_n = 1'b1;
+      core_reset_request_n = 1'b1;
       recover_core("core reset held 120 ns");
       expect_counts(0, 0, "after a core reset");
       note("accesses while the core is in reset checked");
@@ -1501,10 +1521,10 @@ module kanawha_ldc_tb;
       reg_write(ADDR_IRQ_ENABLE, 32'h0);
 
       // Statistics beat in the first cycle after a pixel reset, held through the reset
-      rst_pix_n = 1'b0;
+      pix_reset_request_n = 1'b0;
       send_frame(make_frame(c, "first beat after a pixel reset"), 1'b1);
       #(PIX_RESET_NS);
-      rst_pix_n = 1'b1;
+      pix_reset_request_n = 1'b1;
       released = $realtime;
       wait_stats_accepted(stats_accepted + 1, 1.0, "first beat after a pixel reset");
       if ($realtime - released > 10.0 * (PIX_HIGH_NS + PIX_LOW_NS) + 0.5)
@@ -1512,11 +1532,11 @@ module kanawha_ldc_tb;
       wait_outputs(100.0, "frame after a pixel reset");
 
       // Statistics beat in the first cycle after a core reset; the re-sent commit discards that frame
-      rst_core_n = 1'b0;
+      core_reset_request_n = 1'b0;
       note_core_reset();
       send_frame(make_frame(c, "started before the re-sent commit"), 1'b0);
       #(CORE_RESET_NS);
-      rst_core_n = 1'b1;
+      core_reset_request_n = 1'b1;
       released = $realtime;
       wait_stats_accepted(stats_accepted + 1, 1.0, "first beat after a core reset");
       if ($realtime - released > 10.0 * (PIX_HIGH_NS + PIX_LOW_NS) + 0.5)
@@ -1528,7 +1548,7 @@ module kanawha_ldc_tb;
       wait_outputs(100.0, "frame after the re-sent commit");
 
       // All three resets in scan mode, where the reset ports drive the registers directly
-      scan_mode = 1'b1;
+      scan_mode_request = 1'b1;
       wait_apb(2);
       send_frame(make_frame(c, "abandoned by resets in scan mode"), 1'b1);
       wait_drive_beats(5, 100.0, "drive stream");
@@ -1544,7 +1564,7 @@ module kanawha_ldc_tb;
       wait_source_idle(5.0, "held beat");
       reg_expect(ADDR_PANEL, RESET_CONFIG.panel, "PANEL after the resets in scan mode");
       wait_apb(6);
-      scan_mode = 1'b0;
+      scan_mode_request = 1'b0;
       wait_apb(6);
       recover_core("resets in scan mode");
       commit_config(c);
