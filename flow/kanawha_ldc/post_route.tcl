@@ -33,10 +33,11 @@ foreach corner {ss ff} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical_before.rpt
 
-# Repair slew, setup and hold, with the fill taken out to make room
+# Repair slew, setup and hold, with the fill taken out to make room.
+# The margins cover what routing again changes: without them a layout lost about 10 ps of setup, and slews came out up to 67 ps over the limit.
 remove_fillers
-repair_design
-repair_timing -setup -hold -hold_margin 15 -repair_tns 100
+repair_design -slew_margin 20
+repair_timing -setup -hold -setup_margin 20 -hold_margin 15 -repair_tns 100
 detailed_placement
 check_placement -verbose
 
