@@ -539,7 +539,8 @@ Scan and clock gating
 Every register except the reset synchronizer flip-flops is a scan flip-flop
 (SDFH). Chains hold at most 500 flip-flops, never mix clock domains, and are
 ordered by placement. No chain ends on the first stage of a synchronizer. The
-16 chains are shared between the domains in proportion to their flip-flops.
+16 chains are assigned by port: chains 0 and 1 hold the clk_apb flip-flops,
+chains 2 to 14 the clk_core ones and chain 15 the clk_pix ones.
 
 Clock gates (``ldc_clock_gate``, an integrated clock gate) turn off each group
 of four lanes, the window and the loader while no pass runs. Their test enable
