@@ -74,12 +74,6 @@ from = ["rst_core_n", "rst_pix_n", "rst_apb_n"]
 modes = ["func"]
 reason = "each reset port is asserted asynchronously and released through a two-stage ldc_reset_sync in every clock domain that it reaches"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_pix_n", "rst_apb_n"]
-modes = ["shift"]
-reason = "in scan mode the reset synchronizers are bypassed so that the tester drives every synchronous reset from its port, and the ports are held still while the chains shift"
-
 # Statistics FIFO
 [[crossing]]
 scheme = "synchroniser"
