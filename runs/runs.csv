@@ -11,3 +11,4 @@ route_01,2026-12-25,4147c8e,final,0.014,0.000,-0.034,0,0,8247,57472,extracted SS
 route_02,2026-12-25,65584dc,final,-0.009,-0.079,0.008,0,0,8359,58935,extracted SS setup and FF hold; memory clock buffers and a repair and full reroute on extracted wires; TT clock-pin slew 52.4 ps; 33 slew misses at SS; clk_core arrivals within 56.0 ps of the mean
 signoff_01,2026-12-25,65584dc,signoff,-0.019,-0.603,0.001,0,,8102,58483,make final from a clean clone then the whole sign-off run: 20 checks pass; DRC and LVS pass after 90e0381 and shift timing after 692a54d
 route_03,2026-12-25,65584dc,final,0.018,0.000,0.007,0,0,8365,58992,extracted SS setup and FF hold; post-route repair with 20 ps setup and slew margins before the second route; TT clock-pin slew 52.3 ps; 8 slew misses at SS up to 337 ps; 24 clk_core registers beyond 56.1 ps of the mean at SS; scan shift 16 of 16 chains pass
+signoff_02,2026-12-25,0886adf,signoff,0.018,0.000,0.007,0,0,8143,58992,route_03 layout through the whole sign-off run: 24 checks pass; port register spread 56.9 ps; 8 slews; 29 unbuffered inputs; VSS drop 3.76%

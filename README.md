@@ -7,37 +7,40 @@ and sends the LED drive codes and the predicted luminance out on two streams.
 It is one flat block, `kanawha_ldc`, in ASAP7 on a seven-metal stack (M1 to M7)
 at 891 MHz, with about 50,000 cells and 13 SRAM macros.
 
-![Routed layout](runs/route_01.png)
+![Routed layout](runs/route_03.png)
 
-The block is **not signed off**. The first full sign-off run, on a layout
-built from a clean checkout, passed 20 checks and failed gate-level
-simulation, setup at SS by 19 ps, clock-pin slew, slews and port buffers, the
-VSS drop, DRC and LVS (runs/signoff_01.rst). DRC, LVS and the shift-mode timing
-pass after the fixes that followed; `signoff/pending` lists every miss that is still
-open, with its figure.
+The block is **not signed off**. The latest layout (run route_03) passes 24
+checks of the sign-off command, among them setup and hold in both modes at SS,
+TT and FF, gate-level simulation, DRC and LVS (runs/signoff_02.rst). It still
+misses the port-register clock spread by 0.8 ps, the slew limit on eight pins,
+input buffers on 29 ports and the 3% VSS drop, and the mutant bar.
+`signoff/pending` lists each miss with its figure.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Solve time, last statistic to last drive code | 891,000 cycles | 777,660 cycles | runs/signoff_01.rst (bench `test=workload`) |
-| Synthesized cells | about 50,000 (at most 150,000) | 51,623 (48,286 logic) at 12 lanes | runs/signoff_01.rst |
+| Solve time, last statistic to last drive code | 891,000 cycles | 777,660 cycles | runs/signoff_02.rst (bench `test=workload`) |
+| Synthesized cells | about 50,000 (at most 150,000) | 51,623 (48,286 logic) at 12 lanes | runs/signoff_02.rst |
 | Utilization of the L at the floorplan | 52% | 52.1% | CI flow, commit 174b0ec |
 | clk_core setup at SS after placement, with scan | within 5% of the period (-56 ps) | +57 ps | runs/place_02.rst |
-| Setup at SS, TT, FF (func, extracted) | 0 ps | -19.0, +140.0, +225.9 ps | runs/signoff_01.rst (open) |
-| Setup in shift | 0 ps | met after commit 692a54d | runs/signoff_01.rst |
-| Hold, worst corner | 0 ps | +0.8 ps (FF) | runs/signoff_01.rst |
-| Clock-pin slew at TT | 60 ps | 64.5 ps on three pins | runs/signoff_01.rst (open) |
-| Port register skew | 5% of the period or 30 ps | 55.3 ps spread, within 5% | runs/signoff_01.rst |
-| Scan chains | at most 500 flip-flops, one clock each | 16 chains, 315 to 469; shift simulation 16 of 16 | runs/place_02.rst, runs/signoff_01.rst |
+| Setup, func, SS / TT / FF (extracted) | 0 ps | +17.9 / +177.8 / +253.0 ps | runs/signoff_02.rst |
+| Setup and hold in shift | 0 ps | met | runs/signoff_02.rst |
+| Hold, worst corner | 0 ps | +6.5 ps | runs/signoff_02.rst |
+| Clock-pin slew at TT | 60 ps | 29.6 ps | runs/signoff_02.rst |
+| Port registers, spread from the mean | 5% of the period (56.1 ps) | 56.9 ps, 30 registers over | runs/signoff_02.rst (open) |
+| Slew | Liberty's 320 ps | 8 pins at 337 ps | runs/signoff_02.rst (open) |
+| Buffer at every input port | all | 29 ports without | runs/signoff_02.rst (open) |
+| Scan chains | at most 500 flip-flops, one clock each | 16 chains, 315 to 469; shift simulation 16 of 16 | runs/place_02.rst, runs/route_03.rst |
 | Strap occupancy M6 / M7 | 15% / 25% | 7.0% / 3.9% | runs/place_01.rst |
 | SLVT share of cells | 32% | 5.52% in the routed layout | runs/signoff_01.rst |
-| Static IR drop | 3% | 3.76% on VSS, VDD within | runs/signoff_01.rst (open) |
-| Layers of the GDS | none on M8, M9, V7, V8 | none | runs/signoff_01.rst |
-| Router violations | 0 | 0 | runs/signoff_01.rst |
-| LVS | clean | 7 of 7 after commit 90e0381 | runs/signoff_01.rst |
-| DRC | no class beyond a stock block's | 3 of 3 on 124 of 620 windows, after commit 90e0381 | runs/signoff_01.rst |
-| Power on the workload | | 97.8 mW (estimate, typical macro views) | runs/signoff_01.rst |
+| Static IR drop | 3% | 3.76% on VSS, VDD within | runs/signoff_02.rst (open) |
+| Layers of the GDS | none on M8, M9, V7, V8 | none | runs/route_03.rst |
+| Router violations | 0 | 0 | runs/signoff_02.rst |
+| DRC | no class beyond a stock block's | 3 of 3 on 124 of 620 windows | runs/signoff_02.rst |
+| LVS | clean | 7 of 7 | runs/signoff_02.rst |
+| Gate-level simulation | every run, four starts, both netlists | 24 of 24 | runs/signoff_02.rst |
+| Power on the workload | | 97.9 mW (estimate, typical macro views) | runs/signoff_02.rst |
 | Line and branch coverage | 90% | 100% (one exclusion) | `make function` |
 | Mutants caught | 85% / 70% | 83% / 95% | `make function` (open) |
 
