@@ -102,3 +102,9 @@ macro_mw.fakeram_256x64 = 2.5
 [[goal]]
 figure = "bench_solve_cycles"
 max = 891000
+
+# Outline fixed at RTL freeze: the 1.6:1 bounding box of the L, 307.584 x 192.240 um
+[[goal]]
+figure = "die_area_um2"
+min = 59129.0
+max = 59130.0

@@ -5,6 +5,14 @@ set design kanawha_ldc
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 set build_dir $root/build/flow/$design
 set threads 8
+
+# Let a side run keep its own database folder and thread count
+if {[info exists ::env(FLOW_BUILD_DIR)] && $::env(FLOW_BUILD_DIR) ne ""} {
+  set build_dir [file normalize $::env(FLOW_BUILD_DIR)]
+}
+if {[info exists ::env(FLOW_THREADS)] && $::env(FLOW_THREADS) ne ""} {
+  set threads $::env(FLOW_THREADS)
+}
 file mkdir $build_dir
 
 # Sources
