@@ -150,3 +150,14 @@ margin or throughput.
        which could be half-written.
      - The APB bank keeps the committed set and re-sends only that.
      - ``reset_alone``
+   * - R19
+     - M
+     - The sink's ready reached the write enables of every stored beat of both
+       output buffers, so about 1,000 registers spread along the macro row
+       were port registers, and their clock spread missed the 5% bar at SS.
+     - A skid register sits between the store and the output register, and
+       the store moves a beat only while the skid register is empty. Ready
+       reaches the output register and three flags (102 registers).
+     - ``stalls``, ``panels`` and ``workload`` (bench at the commit of
+       this change, all 17 items pass, solve time unchanged at 777,660
+       cycles); port-register spread in the next sign-off run

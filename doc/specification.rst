@@ -461,6 +461,17 @@ padded last beat if the group holds the frame's last zone and ``n + m`` is not
 a multiple of ``v``. The charges of a frame add up to exactly its beats, so no
 credit is lost or made up on any width.
 
+Each output buffer holds its beats in three places: the output register that
+drives the port, one skid register and a store of the remaining beats (6 of
+the 8 prediction beats and 14 of the 16 drive beats). The store passes a beat
+on only while the skid register is empty, and a beat that the output register
+can't take waits in the skid register. The sink's ready therefore reaches only
+the output register, its valid flag, the skid flag and the credit return, and
+the store's registers never wait on a port input. A beat pushed into an empty
+buffer is valid at the port in the next cycle, and a sink that is always ready
+takes one beat a cycle. The buffer relies on the credit rule, since a beat
+pushed into a full buffer is lost.
+
 Solves and frames
 -----------------
 

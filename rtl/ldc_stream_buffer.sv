@@ -15,10 +15,12 @@ module ldc_stream_buffer #(
   output logic             beat_sent
 );
 
-  // The output register holds one beat and the store the others
-  localparam int STORE = DEPTH - 1;
+  // The output register and the skid register hold two beats and the store the others.
+  // The store moves a beat on only while the skid register is empty, so out_ready
+  // reaches the output register and two flags, never the store.
+  localparam int STORE = DEPTH - 2;
   localparam int POINTER_BITS = $clog2(STORE);
-  localparam int COUNT_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(STORE + 1);
 
   logic [WIDTH-1:0]        store [STORE];
   logic [POINTER_BITS-1:0] write_pointer;
@@ -26,8 +28,12 @@ module ldc_stream_buffer #(
   logic [WIDTH-1:0]        store_head;
   logic [COUNT_BITS-1:0]   count;
   logic                    head_valid;
+  logic                    skid_valid;
+  logic [WIDTH-1:0]        skid_data;
   logic                    transfer;
-  logic                    head_load;
+  logic                    head_open;
+  logic                    feed_valid;
+  logic [WIDTH-1:0]        feed_data;
   logic                    take_store;
   logic                    bypass;
   logic                    store_push;
@@ -35,15 +41,17 @@ module ldc_stream_buffer #(
   // Drop valid at once when the core enters reset
   assign out_valid = head_valid && reset_gate_n;
   assign transfer = out_valid && out_ready;
+  assign head_open = !head_valid || transfer;
 
-  assign head_load = !head_valid || transfer;
-  assign take_store = head_load && (count != '0);
-  assign bypass = head_load && (count == '0) && push;
+  // Feed the output stage from the store, or straight from the input when the store is empty
+  assign feed_valid = !skid_valid && ((count != '0) || push);
+  assign take_store = !skid_valid && (count != '0);
+  assign bypass = !skid_valid && (count == '0) && push;
   assign store_push = push && !bypass;
+  assign feed_data = (count != '0) ? store_head : push_data;
 
   // Select the oldest stored beat
-  // The read pointer is one-hot, so the select is an AND-OR with no decoder
-  // in the path to the output register.
+  // The read pointer is one-hot, so the select is an AND-OR with no decoder.
   always_comb begin
     store_head = '0;
     for (int entry = 0; entry < STORE; entry++) begin
@@ -51,19 +59,36 @@ module ldc_stream_buffer #(
     end
   end
 
-  // Refill the output register
+  // Refill the output register, from the skid register first
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head_valid <= 1'b0;
       out_data <= '0;
-    end else if (take_store) begin
-      head_valid <= 1'b1;
-      out_data <= store_head;
-    end else if (bypass) begin
-      head_valid <= 1'b1;
-      out_data <= push_data;
-    end else if (head_load) begin
-      head_valid <= 1'b0;
+    end else if (head_open) begin
+      if (skid_valid) begin
+        head_valid <= 1'b1;
+        out_data <= skid_data;
+      end else if (feed_valid) begin
+        head_valid <= 1'b1;
+        out_data <= feed_data;
+      end else begin
+        head_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Park a fed beat that the output register can't take
+  always_ff @(posedge clk) begin
+    if (feed_valid) begin
+      skid_data <= feed_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= (skid_valid || feed_valid) && !head_open;
     end
   end
 
