@@ -25,7 +25,7 @@ PDN_HASH := $(call stage_hash,$(FLOW_COMMON) flow/kanawha_ldc/pdn.tcl,$(FLOORPLA
 SCAN_FILES := flow/kanawha_ldc/scan_swap.tcl flow/kanawha_ldc/scan_stitch.tcl
 PLACE_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) $(SCAN_FILES) flow/kanawha_ldc/place.tcl,$(PDN_HASH))
 REPORT_FILES := flow/kanawha_ldc/report.tcl
-CTS_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) flow/kanawha_ldc/cts.tcl,$(PLACE_HASH))
+CTS_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) flow/kanawha_ldc/cts.tcl flow/kanawha_ldc/scan_reorder.tcl,$(PLACE_HASH))
 GLOBAL_ROUTE_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) flow/kanawha_ldc/global_route.tcl,$(CTS_HASH))
 ROUTE_HASH := $(call stage_hash,$(FLOW_COMMON) flow/kanawha_ldc/route.tcl,$(GLOBAL_ROUTE_HASH))
 GDS_FILES := flow/common/stream_gds.py flow/common/gds_image.py scripts/layer_census.py
@@ -112,7 +112,7 @@ $(PLACE_STAMP): | $(PDN_STAMP)
 $(CTS_STAMP): | $(PLACE_STAMP)
 	rm -f $(FLOW_BUILD)/cts.[0-9a-f]*
 	$(OPENROAD) flow/kanawha_ldc/cts.tcl > $(FLOW_BUILD)/cts.log 2>&1 || (tail -20 $(FLOW_BUILD)/cts.log; exit 1)
-	grep -E '^cts: (before|after)' $(FLOW_BUILD)/cts.log
+	grep -E '^cts: (before|after)|^scan_reorder: .*(leaf crossings|between neighbours)' $(FLOW_BUILD)/cts.log
 	$(call corner_reports,cts.odb,cts,placement)
 	touch $@
 

@@ -101,6 +101,14 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
 estimate_parasitics -placement
+
+# Reorder the chains along the clock leaves.
+# A scan path from one leaf to a leaf with a later clock needs hold buffers, and such paths took most of them.
+# Leaves whose clocks arrive within a 5 ps step are taken nearest first, which keeps the scan wires short.
+set scan_chain_file $build_dir/scan_chains.txt
+set scan_reorder_latency_step 5.0
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
 report_clock_skew > $out_dir/skew_before_repair.rpt
 foreach corner {ss ff} {
   puts "cts: before repair at $corner: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $corner max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $corner min]]] ps"
