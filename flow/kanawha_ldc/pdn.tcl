@@ -19,10 +19,11 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 4.824 -pitch 10.8 -offset 1.0
 
 # M7 straps stand under the feed points, one rail every 15 um and each rail on a 30 um pitch.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 14.456 -pitch 30.0 -offset 6.0
+# The offset puts a VSS strap at each edge of the core, so that no column of cells lies over 17 um from either rail.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 14.456 -pitch 30.0 -offset 1.6
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -25,11 +25,15 @@ source $derived_dir/fastroute.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 
+# Buffer every data, reset and scan port
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 # Stop after a placement driven by routability alone for CI, which skips the timing-driven repairs and takes a fraction of the time.
 if {[info exists ::env(PLACE_GLOBAL_ONLY)] && $::env(PLACE_GLOBAL_ONLY)} {
   global_placement -routability_driven -density $place_density
   set scan_chain_file $build_dir/global_place_chains.txt
   source $root/flow/kanawha_ldc/scan_stitch.tcl
+  source $root/flow/kanawha_ldc/port_buffers.tcl
   detailed_placement
   check_placement -verbose
   write_db $build_dir/global_place.odb
@@ -43,6 +47,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Stitch the chains in placement order before repair buffers their nets
 set scan_chain_file $build_dir/scan_chains.txt
 source $root/flow/kanawha_ldc/scan_stitch.tcl
+source $root/flow/kanawha_ldc/port_buffers.tcl
 estimate_parasitics -placement
 report_worst_slack -max
 

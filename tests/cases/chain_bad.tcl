@@ -12,6 +12,11 @@ proc scan_load {net} {
       return [$iterm getInst]
     }
   }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [scan_load [[[$iterm getInst] getFirstOutput] getNet]]
+    }
+  }
   return ""
 }
 
