@@ -548,8 +548,12 @@ Scan and clock gating
 ---------------------
 
 Every register except the reset synchronizer flip-flops is a scan flip-flop
-(SDFH). Chains hold at most 500 flip-flops, never mix clock domains, and are
-ordered by placement. No chain ends on the first stage of a synchronizer. The
+(SDFH). Chains hold at most 500 flip-flops and never mix clock domains. They
+are stitched in placement order and, once the clock tree is built, reordered
+so that each chain visits the flip-flops of one clock leaf in a row, latest
+leaf first. This keeps most scan shifts off the paths between leaves, where
+hold repair would otherwise add buffers. No chain ends on the first stage of a
+synchronizer. The
 16 chains are assigned by port: chains 0 and 1 hold the clk_apb flip-flops,
 chains 2 to 14 the clk_core ones and chain 15 the clk_pix ones.
 
@@ -629,7 +633,12 @@ The grid uses M1 and M2 rails under the rows, M5 straps over the rows and the
 macros (which reach the macros' M4 supply pins), M6 straps on at most 15% of
 the M6 tracks and M7 straps on at most 25% of the M7 tracks. The M7 straps are
 aligned to the supply feed points, which lie on a 30 um pitch, and supply
-enters only at those points. The stack-derivation script removes M8, M9, V7
+enters only at those points. VDD and VSS straps alternate 15 um apart, and a
+VSS strap stands at each edge of the core, so that no cell lies more than
+about 17 um from a strap of either supply.
+
+Every data, reset and scan port has a buffer placed beside its pin. The
+clock ports go straight to the clock tree. The stack-derivation script removes M8, M9, V7
 and V8 from the kit's technology LEF and from the track, RC and global-route
 set-up, so signals and the grid share M1 to M7.
 
