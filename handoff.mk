@@ -1,0 +1,81 @@
+# Kanawha-LDC hand-off views
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+HANDOFF_THREADS ?= 2
+# The views are built from $(FLOW_BUILD) after the flow has finished it. To build them from another
+# finished database folder without running the flow, give FLOW_BUILD=folder HANDOFF_LAYOUT= on the command line.
+HANDOFF_LAYOUT ?= $(FINISH_STAMP)
+HANDOFF_ENV := FLOW_BUILD_DIR=$(FLOW_BUILD) FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/kanawha_ldc.,gds v lvs.v lef spef func.sdc shift.sdc ss.lib tt.lib ff.lib) \
+  $(HANDOFF_DIR)/reports/layer_census.rst $(HANDOFF_DIR)/reports/strap_occupancy.rpt $(HANDOFF_DIR)/reports/liberty_comparison.rpt
+
+# Run a hand-off script into its log, print its own lines and keep its status
+handoff_run = $(HANDOFF_ENV) $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1 || (tail -20 $(HANDOFF_LOGS)/$(2).log; exit 1); \
+  grep -E '^handoff' $(HANDOFF_LOGS)/$(2).log
+
+.PHONY: handoff handoff-views handoff-lef handoff-sdc handoff-liberty handoff-reports handoff-check test-handoff
+
+# Build every view, read each back, and fail on a missing or empty view
+handoff: handoff-check
+	@missing=0; \
+	for view in $(HANDOFF_VIEWS); do \
+	  if [ ! -s $$view ]; then echo "handoff: missing or empty view $$view"; missing=1; fi; \
+	done; \
+	if [ $$missing -ne 0 ]; then exit 1; fi; \
+	echo "handoff: every view is in $(HANDOFF_DIR), made from $(FLOW_BUILD)"
+
+# Netlists, parasitics and the abstract
+handoff-views: $(HANDOFF_LAYOUT)
+	mkdir -p $(HANDOFF_WORK) $(HANDOFF_LOGS) $(HANDOFF_DIR)/reports
+	rm -f $(HANDOFF_VIEWS)
+	$(call handoff_run,$(OPENROAD) flow/kanawha_ldc/handoff.tcl,views)
+	cp $(FLOW_BUILD)/final.gds $(HANDOFF_DIR)/kanawha_ldc.gds
+
+handoff-lef: handoff-views
+	python3 scripts/handoff_lef.py $(HANDOFF_WORK)/kanawha_ldc.abstract.lef --outline $(HANDOFF_WORK)/outline.txt \
+	  --source $(FLOW_BUILD)/final.odb --out $(HANDOFF_DIR)/kanawha_ldc.lef
+
+# Standalone constraints of each mode
+handoff-sdc: handoff-views
+	$(call handoff_run,HANDOFF_MODE=func $(OPENROAD) flow/kanawha_ldc/handoff_sdc.tcl,sdc_func)
+	$(call handoff_run,HANDOFF_MODE=shift $(OPENROAD) flow/kanawha_ldc/handoff_sdc.tcl,sdc_shift)
+
+# Timing models, one session a corner
+handoff-liberty: handoff-sdc
+	for corner in SS TT FF; do \
+	  $(call handoff_run,HANDOFF_CORNER=$$corner $(OPENROAD) flow/kanawha_ldc/handoff_model.tcl,model_$$corner); \
+	done
+
+# Layer census of the GDS and strap occupancy of the final grid
+handoff-reports: handoff-views
+	$(PYTHON_EXE) scripts/layer_census.py $(HANDOFF_DIR)/kanawha_ldc.gds --out $(HANDOFF_DIR)/reports/layer_census.rst
+	$(HANDOFF_ENV) CHECK_ODB=$(FLOW_BUILD)/final.odb $(OPENROAD) scripts/strap_occupancy.tcl 2>&1 | grep -v '^\[INFO ODB' > $(HANDOFF_DIR)/reports/strap_occupancy.rpt \
+	  || (cat $(HANDOFF_DIR)/reports/strap_occupancy.rpt; exit 1)
+	cat $(HANDOFF_DIR)/reports/strap_occupancy.rpt
+
+# Read each view back in the tool that uses it
+handoff-check: handoff-lef handoff-liberty handoff-reports
+	@echo "handoff: netlist cells, simulation $$(grep -c -E '^ *(FILLER|DECAP|TAPCELL)' $(HANDOFF_DIR)/kanawha_ldc.v || true) physical-only, LVS $$(grep -c -E '^ *(FILLER|DECAP|TAPCELL)' $(HANDOFF_DIR)/kanawha_ldc.lvs.v) physical-only"
+	! grep -q -E '^ *(FILLER|DECAP|TAPCELL)' $(HANDOFF_DIR)/kanawha_ldc.v
+	grep -q -E '^ *(FILLER|DECAP|TAPCELL)' $(HANDOFF_DIR)/kanawha_ldc.lvs.v
+	$(call handoff_run,HANDOFF_LEF=$(HANDOFF_DIR)/kanawha_ldc.lef HANDOFF_NETLIST=$(HANDOFF_DIR)/kanawha_ldc.v \
+	  HANDOFF_OUTLINE=$(HANDOFF_WORK)/outline.txt $(OPENROAD) flow/kanawha_ldc/handoff_check_lef.tcl,check_lef)
+	$(PYTHON_EXE) scripts/handoff_check_layout.py --lef $(HANDOFF_DIR)/kanawha_ldc.lef --tech-lef $(PLATFORM_BUILD)/asap7_tech_7m.lef \
+	  --gds $(HANDOFF_DIR)/kanawha_ldc.gds --netlist $(HANDOFF_DIR)/kanawha_ldc.v --outline $(HANDOFF_WORK)/outline.txt
+	for check in func shift model; do \
+	  $(call handoff_run,HANDOFF_CHECK=$$check sta -no_init -no_splash -exit flow/kanawha_ldc/handoff_check_sta.tcl,check_$$check); \
+	  if grep -E '^(Warning|Error)' $(HANDOFF_LOGS)/check_$$check.log; then echo "handoff: OpenSTA warned on the $$check views"; exit 1; fi; \
+	done
+	cat $(HANDOFF_DIR)/reports/liberty_comparison.rpt
+
+# The abstract check must fail on a LEF with a pin removed
+test-handoff: handoff-lef
+	mkdir -p $(HANDOFF_DIR)/tests
+	python3 tests/cases/handoff_lef_bad.py $(HANDOFF_DIR)/kanawha_ldc.lef $(HANDOFF_DIR)/tests/handoff_lef_bad.lef
+	! $(HANDOFF_ENV) HANDOFF_LEF=$(HANDOFF_DIR)/tests/handoff_lef_bad.lef HANDOFF_NETLIST=$(HANDOFF_DIR)/kanawha_ldc.v \
+	  HANDOFF_OUTLINE=$(HANDOFF_WORK)/outline.txt $(OPENROAD) flow/kanawha_ldc/handoff_check_lef.tcl > $(HANDOFF_DIR)/tests/handoff_lef_bad.log 2>&1
+	grep -E '^handoff_check_lef: (MISS|FAIL)' $(HANDOFF_DIR)/tests/handoff_lef_bad.log
+	grep -q '^handoff_check_lef: MISS pin drive_data\[5\] is missing from the LEF' $(HANDOFF_DIR)/tests/handoff_lef_bad.log
+	@echo "test-handoff: the abstract check failed on a LEF without drive_data[5], as expected"
