@@ -1,0 +1,467 @@
+Kanawha-LDC integration notes
+=============================
+
+``kanawha_ldc`` is one flat hard block in ASAP7 on the seven-metal stack (M1
+to M7). It is an L-shaped layout inside a bounding box of 307.584 x 192.240
+um, with a notch of 122.688 x 86.400 um at its northeast corner that belongs
+to the panel timing controller. It holds about 59,000 placed cells and 13 SRAM
+macros, runs three asynchronous clocks and takes its supply from M7 feed
+points on a 30 um pitch. These notes tell you what you need to place, power,
+time and test the block in the chip. The behaviour at the ports is specified
+in ``doc/interface.rst``.
+
+The figures here come from run route_03 (``runs/route_03.rst``) and its
+sign-off run signoff_02 (``runs/signoff_02.rst``) unless a row names another
+run. The block is not signed off yet, and the open items are listed at the
+end.
+
+Pins
+----
+
+Every pin lies on an outer edge of the L, and no pin lies on the two notch
+edges. Pins on the north and south edges are on M5, and pins on the west and
+east edges are on M4. The flow places them in ``flow/kanawha_ldc/floorplan.tcl``
+within a region for each interface. The table was read from the final
+database of route_03. The origin is the southwest corner of the bounding box.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 10 8 24
+
+   * - Group
+     - Ports
+     - Edge
+     - Layer
+     - Span (um)
+   * - APB
+     - apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0], apb_pwdata[31:0],
+       apb_prdata[31:0], apb_pready, apb_pslverr, irq (82 pins)
+     - North
+     - M5
+     - x 149.916 to 180.828
+   * - Statistics stream
+     - stats_valid, stats_ready, stats_data[63:0] (66 pins)
+     - West
+     - M4
+     - y 93.852 to 103.836
+   * - Prediction stream
+     - pred_valid, pred_ready, pred_data[63:0] (66 pins)
+     - South
+     - M5
+     - x 14.172 to 22.140
+   * - Drive stream
+     - drive_valid, drive_ready, drive_data[31:0] (34 pins)
+     - East, lower arm
+     - M4
+     - y 94.524 to 97.692
+   * - Clocks and resets
+     - clk_core, rst_core_n
+     - South
+     - M5
+     - x 21.372 and 15.804
+   * -
+     - clk_pix, rst_pix_n
+     - West
+     - M4
+     - y 98.460 and 94.332
+   * -
+     - clk_apb, rst_apb_n
+     - North
+     - M5
+     - x 153.276 and 150.780
+   * - Scan and test
+     - scan_en, scan_mode
+     - West
+     - M4
+     - y 107.964 and 107.868
+   * -
+     - scan_in[15:0]
+     - West
+     - M4
+     - y 184.572 to 186.012
+   * -
+     - scan_out[15:0]
+     - South
+     - M5
+     - x 14.268 to 15.708
+
+The block has 288 signal ports. The constraints assume that every input is
+driven by BUFx2_ASAP7_75t_R and that every output sees 10 fF. Every data,
+reset and scan port has a buffer placed beside its pin in the flow since
+route_03, and the clock ports go straight to the clock trees.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode
+     - Shift mode
+     - Setup uncertainty
+     - Domain
+   * - clk_core
+     - 1.122 ns (891 MHz)
+     - 10.0 ns
+     - 34 ps
+     - Solver, memories, output streams, FIFO read side
+   * - clk_pix
+     - 1.683 ns (594 MHz)
+     - 10.0 ns
+     - 50 ps
+     - Statistics FIFO write side
+   * - clk_apb
+     - 10.0 ns (100 MHz)
+     - 10.0 ns
+     - 300 ps
+     - APB register bank and interrupt
+
+The three clocks are asynchronous to each other. clk_core runs at 3/2 of the
+clk_pix frequency, but the block assumes no phase relation between them, so
+they may come from different sources. Hold uncertainty is 10 ps on every
+clock. Every crossing inside the block goes through a synchronizer, a
+Gray-coded FIFO pointer or a request and acknowledge handshake, and the
+constraints bound each direction to one core period (1.122 ns) with no hold
+check. You need no constraint between the clocks at the chip level beyond
+declaring them asynchronous.
+
+The clocks are propagated. In route_03 the clk_core registers arrive 335.5 to
+429.4 ps after the clk_core pin at SS (mean 372.5 ps). The Liberty models of
+the hand-off carry each tree's latency on the clock pin.
+
+Constraints by mode
+-------------------
+
+The block has two modes, each with its own file in ``constraints/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - ``kanawha_ldc.func.sdc``
+     - ``kanawha_ldc.shift.sdc``
+   * - Clocks
+     - Periods of the table above
+     - All three at 10.0 ns from the same ports
+   * - Case analysis
+     - scan_mode = 0, scan_en = 0
+     - scan_mode = 1, scan_en = 1, and the three reset ports held at 1
+   * - Port delays
+     - Statistics 760 ps, prediction 560 ps, drive 450 ps, APB and irq
+       5.0 ns, each way; scan chains 0 and 1 as APB, 2 to 14 as prediction,
+       15 as statistics
+     - 5.0 ns each way on every port
+   * - Resets
+     - Bounded to 1.122 ns from the port, no hold check
+     - Held released, so not timed
+   * - Crossings
+     - Bounded to 1.122 ns in each direction between the clocks, no hold check
+     - As in the function mode
+   * - Derates
+     - 5% on cells and nets, 10% on the SRAM macros
+     - As in the function mode
+
+The port delays are counted from the register of each clock whose arrival
+lies nearest that clock's mean arrival. The committed files find that
+register through a helper of the sign-off command, so you should use the
+standalone files that ``make handoff`` writes, in which the registers are
+named.
+
+Resets
+------
+
+Each reset port is active low, asserted asynchronously and released through
+a two-stage synchronizer in every clock domain that it reaches. The clocks
+must run while a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domains reached
+     - Minimum length
+   * - rst_core_n
+     - clk_core, clk_pix, clk_apb
+     - 40 ns
+   * - rst_pix_n
+     - clk_pix, clk_core
+     - 7 ns
+   * - rst_apb_n
+     - clk_apb, clk_core
+     - 40 ns
+
+The minimum length is four periods of the slowest clock that the reset
+reaches, as derived in the section "Minimum reset length" of
+``doc/specification.rst``. After a reset ends, each port accepts transfers
+again within 10 cycles of its clock. What each reset clears is given in the
+section "Resets" of ``doc/interface.rst``. In scan mode the reset ports drive
+the registers directly.
+
+Scan and test
+-------------
+
+Every register except the reset synchronizer flip-flops is a scan flip-flop
+(SDFH) on one of 16 chains. A chain never mixes clocks and holds at most 500
+flip-flops. The chain of each port is fixed. The order within a chain is set
+by the flow, first by placement and then, once the clock tree is built, along
+the clock leaves. The order therefore changes with every layout, and the
+flow writes it to ``build/flow/kanawha_ldc/scan_chains.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops a chain (route_03)
+     - Input
+     - Output
+   * - 0 and 1
+     - clk_apb
+     - 315 and 316
+     - scan_in[0], scan_in[1]
+     - scan_out[0], scan_out[1]
+   * - 2 to 14
+     - clk_core
+     - 467 to 469
+     - scan_in[2] to scan_in[14]
+     - scan_out[2] to scan_out[14]
+   * - 15
+     - clk_pix
+     - 380
+     - scan_in[15]
+     - scan_out[15]
+
+The route_03 layout holds 7,095 scan flip-flops. Its chains were stitched in
+placement order, before the reorder along the clock leaves joined the flow
+(``runs/scan_hold_01.rst``). ``make scan-shift`` shifted 128 bits through
+each of its 16 chains, and all 16 passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Port
+     - Use
+   * - scan_mode
+     - Test mode. Held at 1 for the whole test. It replaces the outputs of
+       every reset synchronizer by its reset port.
+   * - scan_en
+     - Shift enable. At 1 every scan flip-flop takes its scan input, and every
+       clock gate is held open.
+   * - scan_in[15:0], scan_out[15:0]
+     - Chain inputs and outputs, timed on the clock of their chain
+
+Shift runs at 100 MHz on all three clock ports.
+
+Power grid
+----------
+
+Supply enters the block only at feed points on its M7 straps. The chip's bumps
+or top-level grid must land on these points. The grid is built by
+``flow/kanawha_ldc/pdn.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch
+   * - M1, M2
+     - Rails along the rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - Straps over the rows and macros, reaching the macros' M4 supply pins
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - Straps
+     - 0.576 um
+     - 10.8 um
+   * - M7
+     - Straps under the feed points
+     - 0.544 um
+     - 30 um for each net
+
+The VDD and VSS straps on M7 alternate 15 um apart, and a VSS strap stands at
+each edge of the core. The feed points lie on the M7 straps on a 30 um pitch
+along each strap. The power-grid stage writes their coordinates to
+``build/flow/kanawha_ldc/power_sources.toml``, and the sign-off configuration
+keeps a copy in ``signoff/kanawha_ldc.power.toml``. Note that the route_03 grid
+had M6 straps of 0.288 um and its M7 straps at other positions, without a VSS
+strap at each edge of the core, so its 48 feed points on each net differ from
+those of the current flow. Take the coordinates from the final run.
+
+Each 256x128 macro is budgeted at 3.5 mW and the 256x64 at 2.5 mW, 44.5 mW in
+all. These figures are estimates on abstract models. The whole block drew
+97.9 mW on the bench workload at TT in signoff_02, also an estimate, because
+the macros' power rests on their typical view. The specification allows 3%
+static drop on each rail of the block, measured from the feed points. Your
+chip-level drop adds to it, so you must budget the two together.
+
+IR: figure from the final sign-off run
+
+Notch and keep-outs
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Bounding box
+     - 307.584 x 192.240 um
+   * - Notch
+     - 122.688 x 86.400 um, x 184.896 to 307.584 um, y 105.840 to 192.240 um
+   * - Area of the L
+     - 48,528.8 um2 (the box less the notch)
+   * - Layers blocked in the notch
+     - M1 to M7
+
+The notch holds no rows, pins or wires of the block, and the abstract leaves
+it free for the panel timing controller. The block's routing obstruction
+starts one row (0.27 um) inside the notch along its west and south edges, so
+that the rails along those edges stay whole. The layout has rails, vias and a
+few M2 and M3 wires in that band. The panel timing controller must keep 0.27
+um away from those two edges on M1 to M7.
+
+SRAM models
+-----------
+
+The macros are fakeram_256x128 (twelve) and fakeram_256x64 (one) from the
+ASAP7 platform of the installed flow. The platform gives only an abstract LEF
+and a Liberty file at the typical corner for each. The timing, power and IR
+drop of the macros are therefore estimates, and the constraints give the
+macros a 10% derate instead of 5%. The block's GDS holds no layout for the
+macros, so the chip's GDS merge must supply it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - Size
+   * - fakeram_256x128
+     - u_stats_ingest.u_targets_bank0 to 2, u_gains_bank0 to 2,
+       u_codes_set0_bank0 to 2, u_codes_set1_bank0 to 2 (each with a
+       ``u_macro`` inside)
+     - 16.72 x 84.0 um
+   * - fakeram_256x64
+     - u_weight_table.u_weights.u_macro
+     - 16.72 x 42.0 um
+
+The twelve large macros stand upright in one row along the south edge, in
+mirrored pairs (R0 and MY) that share a pin channel. Their pins and supply
+pins are on M4.
+
+Stack derivation
+----------------
+
+The product's stack ends at M7. ``scripts/derive_stack.py`` derives it from
+the kit. It removes the layers M8, M9, V7 and V8 from the technology LEF,
+together with V9 and Pad, which sit on M9 alone, and every via and via rule
+that uses one of them. It writes the result as ``asap7_tech_7m.lef``. It also
+drops the M8, M9 and Pad lines of the track set-up and the V7 and V8 lines of
+the RC set-up, and fixes the global-route layers to M2 up to M7 (M4 up for
+clocks). It stops with an error if a removed layer is missing from the kit or
+still named in what it wrote. The kit's DRC and LVS decks apply unchanged.
+
+You can run it alone::
+
+    python3 scripts/derive_stack.py --out build/platform
+
+``--platform`` points it at another copy of the ASAP7 platform. ``make
+platform`` runs it as the flow's first stage.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the flow's final database into
+``build/handoff/``, and builds the layout first if the flow has not finished
+it. It reads every view back in the tool that uses it and stops with an error
+if a view is missing or empty or a read-back fails. To make the views from
+another finished database folder without running the flow, give the folder
+on the command line::
+
+    make handoff FLOW_BUILD=build/some_run HANDOFF_LAYOUT= HANDOFF_DIR=build/some_handoff
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``kanawha_ldc.gds``
+     - Layout on M1 to M7, without the macros' layout
+   * - ``kanawha_ldc.v``
+     - Netlist for simulation and timing, without fill, decap and tap cells
+   * - ``kanawha_ldc.lvs.v``
+     - Netlist for LVS, with every cell and the supply connections
+   * - ``kanawha_ldc.lef``
+     - Abstract with the signal pins, the VDD and VSS grid as power pins,
+       obstructions over the L on M1 to M7, and the L as an OVERLAP polygon
+   * - ``kanawha_ldc.spef``
+     - Parasitics of the final database, one file for every corner
+   * - ``kanawha_ldc.func.sdc``, ``kanawha_ldc.shift.sdc``
+     - Standalone constraints of each mode, with the reference registers of
+       the port delays named
+   * - ``kanawha_ldc.ss.lib``, ``.tt.lib``, ``.ff.lib``
+     - Timing models of the function mode at SS, TT and FF
+   * - ``reports/layer_census.rst``, ``reports/strap_occupancy.rpt``
+     - Shapes on every layer of the GDS, and the share of M6 and M7 tracks
+       under straps
+
+The kit's technology LEF has no OVERLAP layer, so the block LEF defines it.
+OpenROAD warns once that OVERLAP is undefined (ODB-0176) and keeps the pins
+and obstructions. The timing models carry no derate and no clock uncertainty,
+so you must apply the chip's own. Time them with propagated clocks, because
+the clock pins carry the tree latency. Every arc through a macro is an
+estimate.
+
+On the route_03 views, ``make handoff test-handoff`` took 5 min 43 s on two
+threads. The LEF read back with 288 of 288 ports on an outer edge of the
+L. The netlist, SPEF and function constraints timed with +17.9 ps of setup
+slack and +21.7 ps of hold slack at SS, and the shift constraints with
++547.0 ps and +36.1 ps. The census found no shape on M8, M9, V7, V8 or V9, and
+the straps of that earlier grid took 6.99% of the M6 tracks (limit 15%) and
+3.93% of the M7 tracks (limit 25%).
+
+Open items
+----------
+
+These checks still fail on the route_03 layout (signoff_02), as listed in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Check
+     - Figure
+     - Limit
+   * - Mutants
+     - 25 of 30 caught. The five survivors change nothing that a port can
+       show (``doc/verification.rst``).
+     - 85%
+   * - Port register spread, clk_core
+     - 56.9 ps at SS, 30 of 1,088 port registers
+     - 56.1 ps (5% of the period)
+   * - Slew
+     - Eight input pins of one net at 337 ps (SS and TT) and 345 ps (FF)
+     - 320 ps
+   * - Buffers at input ports
+     - 29 input ports reach logic with no buffer between
+     - Every port
+   * - Static IR drop, VSS
+     - 3.76% (26.3 mV) at u_codes_set1_bank2, VDD within
+     - 3%
+   * - Run record
+     - Written once the sign-off layout stands
+     -
+
+.. note::
+
+   Placeholder. The final sign-off run will update this table.

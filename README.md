@@ -80,4 +80,5 @@ CI runs `.ci/run`, which calls `make test`.
 - `doc/verification.rst`: the reference model, the bench and its runs
 - `doc/design_review.rst`: review cases and the runs that cover them
 - `doc/signoff.rst`: the sign-off run, the open items and the own checks
+- `doc/integration.rst`: pins, clocks, constraints, resets, scan, power grid and hand-off views for chip integration
 - `runs/`: the run table and a record of each run that decided something
