@@ -242,7 +242,6 @@ inside[1:-1, 1:-1] &= outline[:-2, 1:-1] & outline[2:, 1:-1] & outline[1:-1, :-2
 image[outline & ~inside] = 0
 
 # Mark each pin with a tick outside its edge
-group_colour = {}
 for bterm in block.getBTerms():
     colour = next((colour for _, prefixes, colour in PIN_GROUPS if bterm.getName().startswith(prefixes)), "000000")
     for pin in bterm.getBPins():
