@@ -15,6 +15,7 @@ help:
 	@echo "make function    bench, coverage and mutants"
 	@echo "make place       synthesis, floorplan, power grid and placement"
 	@echo "make signoff     the whole flow to GDS, the full sign-off run and the own checks"
+	@echo "make handoff     the views for chip integration, built from the final layout and read back"
 
 # Reference model
 model-test:
@@ -37,6 +38,8 @@ early: flow-ci
 
 -include flow.mk
 -include checks.mk
+-include handoff.mk
+-include picture.mk
 
 # Full sign-off: layout from a clean checkout, the sign-off command, then the own checks
 signoff: signoff-layout power-sources
