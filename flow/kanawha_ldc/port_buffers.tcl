@@ -39,7 +39,8 @@ add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 
-# Collect one buffer for each port, and keep repair from removing it
+# Collect one buffer for each port.
+# dont_touch would keep repair off them, but it also stops repair_design from buffering a net that one of them loads (RSZ-3006).
 set port_buffers {}
 set unbuffered {}
 foreach bterm [$block getBTerms] {
@@ -61,7 +62,6 @@ foreach bterm [$block getBTerms] {
 if {[llength $unbuffered] > 0} {
   error "port_buffers: no buffer at [join $unbuffered {, }]"
 }
-set_dont_touch [get_cells [lmap inst $port_buffers {$inst getName}]]
 
 # Move each buffer onto its pin, just inside the core, for legalization to settle
 foreach inst $port_buffers {
