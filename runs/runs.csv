@@ -13,3 +13,4 @@ signoff_01,2026-12-25,65584dc,signoff,-0.019,-0.603,0.001,0,,8102,58483,make fin
 route_03,2026-12-25,65584dc,final,0.018,0.000,0.007,0,0,8365,58992,extracted SS setup and FF hold; post-route repair with 20 ps setup and slew margins before the second route; TT clock-pin slew 52.3 ps; 8 slew misses at SS up to 337 ps; 24 clk_core registers beyond 56.1 ps of the mean at SS; scan shift 16 of 16 chains pass
 signoff_02,2026-12-25,0886adf,signoff,0.018,0.000,0.007,0,0,8143,58992,route_03 layout through the whole sign-off run: 24 checks pass; port register spread 56.9 ps; 8 slews; 29 unbuffered inputs; VSS drop 3.76%
 scan_hold_01,2026-12-26,3487155,cts,0.000,0.000,0.013,,,7895,55652,route_03 placement with the chains reordered along the clock leaves after the tree (latest clock first in 5 ps steps); 3183 hold buffers against 5725 in the route_03 tree stage; SS setup +0.2 ps and FF hold +13.1 ps on placement parasitics; 16 of 16 chains shift on the tree-stage netlist; not routed
+eco_01,2026-12-26,4f426ef,eco,,,,,,,,route_03 post_route.odb repaired with 17 slew buffers and 6 hold buffers (63 cells; 47 nets routed again on 4 threads); detailed route stopped with DRT-1231 in its third pass after 459 and 76 markers; extraction in the same session had left 1.5 million markers; no figures after the ECO
