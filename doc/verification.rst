@@ -303,69 +303,138 @@ Mutants and coverage
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 26 14 12 18 30
 
    * - Measure
      - Result
      - Bar
      - Survivors or misses
+     - Run
    * - Mutants over all modules
      - 25 of 30
      - 26 of 30
      - 7, 14, 17, 25, 28
+     - ``--only design,bench,mutants`` on commit 2f93bfa
    * - Mutants in control logic
      - 19 of 20
      - 14 of 20
      - 109
+     - Same run
    * - Lines
      - 962 of 962
      - 90%
      - None
+     - Sign-off run of ``runs/signoff_02.rst``
    * - Branches
      - 359 of 359
      - 90%
      - None
+     - Sign-off run of ``runs/signoff_02.rst``
 
-The six survivors change nothing that a port can show, under any input.
+The six survivors change nothing that a port can show, under any input. The
+change column gives each mutant exactly as the sign-off command draws it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 32 60
+   :widths: 7 28 40 25
 
    * - Mutant
      - Change
      - Why no port shows it
-   * - 7, 17
-     - The clock of lanes 8 to 11 runs whenever the core is out of reset
-       (the gate's reset term inverted, or its test enable stuck at 1)
+     - Outcome
+   * - 7
+     - The clock gate of lanes 8 to 11 is enabled by
+       ``quad_enable[2] || reset_n`` instead of ``quad_enable[2] || !reset_n``,
+       so the clock runs whenever the core is out of reset and stops in reset
      - The lanes have no reset and keep nothing from one group to the next.
        The first product of a group loads the accumulator, and the priming
        kernel row refills the operand and product registers before it. Only
        the power changes.
+     - Survives. No port stimulus exists, and no proof is run (see below)
+   * - 17
+     - The SE pin of the same clock gate is tied to 1 instead of ``scan_en``,
+       so the clock of lanes 8 to 11 always runs
+     - As for mutant 7
+     - Survives, as mutant 7
    * - 14
-     - The weight memory reads in every cycle, and its word register takes
-       every read
+     - ``memory_enable`` of the weight table is stuck at 1, so the memory
+       reads in every cycle and the word register takes every read
      - During a pass the memory reads in every cycle anyway. The sequencer
        takes a table read's word four cycles after the access, one cycle
-       before the next read reaches the register. A weight read between groups reaches the
-       lanes after the group's sums are taken and before the next group's
-       first product.
+       before the next read reaches the register. A weight read between
+       groups reaches the lanes after the group's sums are taken and before
+       the next group's first product.
+     - Survives, as mutant 7
    * - 25
-     - The drive update takes the group's word offset one cycle late
+     - ``group_offset`` of the drive update loads ``tag_offset`` in every
+       cycle in which ``group_finish`` is low, instead of when it is high
      - The tag changes only at a group's end, and the drive update first uses
        the offset two cycles after it, when the first target word returns.
+     - Survives. ``mutant-proof-25`` is undecided (see below)
    * - 28
-     - The ingest finishes a target write-back under a drive-update read
+     - ``access_write`` of the ingest loses its ``!target_read_enable`` term,
+       so a target write-back goes on under a drive-update read
      - The two never meet. The ingest writes no target between
        ``frame_complete`` and ``frame_release``, and the drive update reads
        targets only in that interval.
+     - Survives. ``mutant-proof-28`` is undecided (see below)
    * - 109
      - The loader's code word also shifts in cycles in which no word returns
      - The word is used only in the cycle after a read returns and in the
        next one, and in both it holds what it holds without the change.
+     - Survives in control logic, where the bar is met
 
 Holding ``scan_en`` at 0 does not set survivor 17 aside, since the change acts
 on the gate's test pin itself, below the port.
+
+Mutant proofs
+~~~~~~~~~~~~~
+
+``make mutant-proofs`` (``mutants.mk``) proves survivors equivalent to the
+design with ``scripts/mutant_proof.py``. Each survivor is a patch on ``rtl/``
+in ``tests/cases/mutants``. The script copies ``rtl/`` twice under
+``build/mutant_proofs``, applies the patch to the second copy, and reads the
+top with the changed module taken out. The modules of the other clock domains,
+the reset synchronizers, the window loader, the lanes, and every memory and
+clock gate cell are cut out as well, so that their outputs become free inputs.
+The original and the mutated module are then placed side by side in these
+surroundings. Both get the same inputs, and the original drives the rest of
+the design. SBY (``abc pdr``) proves that every output of the two copies is
+equal in every cycle, from a start of zeros with every free input arbitrary in
+every cycle. If it is, the rest of the design sees the same values with the
+mutant, so the whole block behaves the same.
+
+The free inputs allow more than the real surroundings do, so a proof holds for
+the design, while a failure can be spurious. A proof that ends undecided or
+times out (30 minutes) fails the target. ``test-mutant-proofs`` applies
+``bad_ingest_read_priority.patch``, which inverts the term that mutant 28
+drops, and passes only if the proof fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Target
+     - Patch
+     - Result
+   * - ``mutant-proof-25``
+     - ``m25_drive_update_offset.patch``
+     - Undecided. 12 of the 15 outputs of the drive update are proved equal,
+       and the 3 that carry the target word were still open at frame 250
+       after 25 minutes
+   * - ``mutant-proof-28``
+     - ``m28_ingest_read_priority.patch``
+     - Undecided. 1 of the 30 outputs of the ingest is proved equal after 25
+       minutes
+   * - ``test-mutant-proofs``
+     - ``bad_ingest_read_priority.patch``
+     - Fails as it must, at cycle 6, in 9 s
+
+Mutants 7, 14 and 17 are not proved. Their changes reach the outputs of the
+changed module (the lane sums and the weight broadcast between groups), so the
+two copies differ at that boundary, and a proof must hold the lanes with their
+gated clock and the drive update in one unit. The script does not build that
+unit yet.
 
 The loader's retry after a lost read is never reached, because a pass first
 reads a row at least 90 cycles after its start, long after the previous pass's

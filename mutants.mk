@@ -1,0 +1,31 @@
+# Kanawha-LDC mutant proofs
+
+MUTANT_PROOFS_BUILD ?= build/mutant_proofs
+MUTANT_CASES := tests/cases/mutants
+MUTANT_PROOF := python3 scripts/mutant_proof.py --timeout 1800
+
+# Modules of the other clock domains and of the datapath that the proofs leave free
+CORE_CUT := ldc_apb_regs,ldc_reset_sync,ldc_window_loader,ldc_lane
+
+.PHONY: mutant-proofs mutant-proof-25 mutant-proof-28 test-mutant-proofs
+
+# Prove each surviving mutant that no port can show equivalent, then fail once on a bad case
+mutant-proofs: mutant-proof-25 mutant-proof-28 test-mutant-proofs
+
+# Drive update takes the word offset one cycle late
+mutant-proof-25:
+	$(MUTANT_PROOF) --patch $(MUTANT_CASES)/m25_drive_update_offset.patch \
+	  --module ldc_drive_update --instance u_drive_update \
+	  --cut $(CORE_CUT),ldc_stats_ingest --out $(MUTANT_PROOFS_BUILD)/m25
+
+# Ingest finishes a target write-back under a drive-update read
+mutant-proof-28:
+	$(MUTANT_PROOF) --patch $(MUTANT_CASES)/m28_ingest_read_priority.patch \
+	  --module ldc_stats_ingest --instance u_stats_ingest --inner ldc_async_fifo \
+	  --cut $(CORE_CUT) --out $(MUTANT_PROOFS_BUILD)/m28
+
+# Read priority inverted, which a proof must find
+test-mutant-proofs:
+	$(MUTANT_PROOF) --patch $(MUTANT_CASES)/bad_ingest_read_priority.patch --expect different \
+	  --module ldc_stats_ingest --instance u_stats_ingest --inner ldc_async_fifo \
+	  --cut $(CORE_CUT) --out $(MUTANT_PROOFS_BUILD)/bad_ingest
