@@ -6,6 +6,8 @@ SHELL := /bin/bash
 
 CONFIG := signoff/kanawha_ldc.toml
 JOBS ?= 8
+# Give SIGNOFF_FLAGS=--record on the run whose figures runs/signoff.csv keeps
+SIGNOFF_FLAGS ?=
 
 .PHONY: help test model-test cases bench function early signoff
 
@@ -44,7 +46,7 @@ early: flow-ci
 # Full sign-off: layout from a clean checkout, the sign-off command, then the own checks
 signoff: signoff-layout power-sources
 	status=0; \
-	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/kanawha_ldc || status=1; \
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/kanawha_ldc || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
