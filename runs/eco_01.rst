@@ -111,8 +111,10 @@ The third pass stopped on a pin of a net that the ECO had not touched::
     [ERROR DRT-1231] Pin u_spread_array.quad_slice\[1\].lane_slice\[7\].u_lane.product\[9\]$_DFF_P_/SI does not have access point
 
 ``eco.tcl`` now catches DRT-1231, clears the wires of that pin's net and runs
-the detailed router again, at most three times. That retry has not yet
-completed a run.
+the detailed router again, at most three times. In a second run of the stage
+it caught the same error, cleared the wires of ``_05221_`` and started the
+router again, which was still in its first pass when this record was
+written.
 
 Timing before the ECO, read one corner at a time on extracted wires with
 ``report.tcl``:
