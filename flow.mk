@@ -30,7 +30,8 @@ GLOBAL_ROUTE_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) flow/kanawha_
 ROUTE_HASH := $(call stage_hash,$(FLOW_COMMON) flow/kanawha_ldc/route.tcl,$(GLOBAL_ROUTE_HASH))
 GDS_FILES := flow/common/stream_gds.py flow/common/gds_image.py scripts/layer_census.py
 POST_ROUTE_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) flow/kanawha_ldc/post_route.tcl,$(ROUTE_HASH))
-FINISH_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) $(REPORT_FILES) $(GDS_FILES) flow/kanawha_ldc/finish.tcl,$(POST_ROUTE_HASH))
+ECO_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) flow/kanawha_ldc/extract.tcl flow/kanawha_ldc/eco.tcl,$(POST_ROUTE_HASH))
+FINISH_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) $(REPORT_FILES) $(GDS_FILES) flow/kanawha_ldc/finish.tcl,$(ECO_HASH))
 
 PLATFORM_STAMP := $(PLATFORM_BUILD)/stack.$(PLATFORM_HASH)
 SYNTH_STAMP := $(FLOW_BUILD)/synth.$(SYNTH_HASH)
@@ -42,6 +43,7 @@ CTS_STAMP := $(FLOW_BUILD)/cts.$(CTS_HASH)
 GLOBAL_ROUTE_STAMP := $(FLOW_BUILD)/global_route.$(GLOBAL_ROUTE_HASH)
 ROUTE_STAMP := $(FLOW_BUILD)/route.$(ROUTE_HASH)
 POST_ROUTE_STAMP := $(FLOW_BUILD)/post_route.$(POST_ROUTE_HASH)
+ECO_STAMP := $(FLOW_BUILD)/eco.$(ECO_HASH)
 FINISH_STAMP := $(FLOW_BUILD)/finish.$(FINISH_HASH)
 
 # Kit views for streaming
@@ -56,7 +58,7 @@ corner_reports = for corner in SS TT FF; do \
 	  cat $(FLOW_BUILD)/$(2)/$$corner/summary.rpt; \
 	done
 
-.PHONY: platform synth floorplan pdn place cts global_route route post_route final scan-shift signoff-layout flow-ci floorplan-check strap-occupancy test-floorplan-check test-check-ci test-chain-check test-layer-census
+.PHONY: platform synth floorplan pdn place cts global_route route post_route eco final scan-shift signoff-layout flow-ci floorplan-check strap-occupancy test-floorplan-check test-check-ci test-chain-check test-layer-census
 
 platform: $(PLATFORM_STAMP)
 synth: $(SYNTH_STAMP)
@@ -67,6 +69,7 @@ cts: $(CTS_STAMP)
 global_route: $(GLOBAL_ROUTE_STAMP)
 route: $(ROUTE_STAMP)
 post_route: $(POST_ROUTE_STAMP)
+eco: $(ECO_STAMP)
 final: $(FINISH_STAMP)
 
 $(PLATFORM_STAMP):
@@ -135,7 +138,14 @@ $(POST_ROUTE_STAMP): | $(ROUTE_STAMP)
 	grep -E '^post_route:|DRT-0199|RSZ-00(32|38|39)' $(FLOW_BUILD)/post_route.log
 	touch $@
 
-$(FINISH_STAMP): | $(POST_ROUTE_STAMP)
+# Repair once more on the extracted wires and route again only what changed
+$(ECO_STAMP): | $(POST_ROUTE_STAMP)
+	rm -f $(FLOW_BUILD)/eco.[0-9a-f]*
+	$(OPENROAD) flow/kanawha_ldc/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1 || (grep -E '^eco:|DRT-0199|^\[ERROR' $(FLOW_BUILD)/eco.log; tail -20 $(FLOW_BUILD)/eco.log; exit 1)
+	grep -E '^eco:|DRT-0199|RSZ-00(32|38|39|51)' $(FLOW_BUILD)/eco.log
+	touch $@
+
+$(FINISH_STAMP): | $(ECO_STAMP)
 	rm -f $(FLOW_BUILD)/finish.[0-9a-f]*
 	$(OPENROAD) flow/kanawha_ldc/finish.tcl > $(FLOW_BUILD)/finish.log 2>&1 || (tail -20 $(FLOW_BUILD)/finish.log; exit 1)
 	grep -E '^finish:' $(FLOW_BUILD)/finish.log

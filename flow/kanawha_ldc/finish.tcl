@@ -6,7 +6,7 @@ set out_dir $build_dir/final
 file mkdir $out_dir
 
 read_physical
-read_db $build_dir/post_route.odb
+read_db $build_dir/eco.odb
 
 # Fill every gap that repair left, decap cells first, in the flavour of the neighbours
 set fill_cells {}
