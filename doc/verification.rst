@@ -314,7 +314,7 @@ Mutants and coverage
      - 25 of 30
      - 26 of 30
      - 7, 14, 17, 25, 28
-     - ``--only design,bench,mutants`` on commit 2f93bfa
+     - ``--only design,bench,mutants`` on commit 056ec9a
    * - Mutants in control logic
      - 19 of 20
      - 14 of 20
@@ -370,7 +370,8 @@ change column gives each mutant exactly as the sign-off command draws it.
        cycle in which ``group_finish`` is low, instead of when it is high
      - The tag changes only at a group's end, and the drive update first uses
        the offset two cycles after it, when the first target word returns.
-     - Survives. ``mutant-proof-25`` is undecided (see below)
+     - Proved equivalent by ``mutant-proof-25``. The sign-off command still
+       counts it as a survivor
    * - 28
      - ``access_write`` of the ingest loses its ``!target_read_enable`` term,
        so a target write-back goes on under a drive-update read
@@ -390,51 +391,67 @@ on the gate's test pin itself, below the port.
 Mutant proofs
 ~~~~~~~~~~~~~
 
-``make mutant-proofs`` (``mutants.mk``) proves survivors equivalent to the
-design with ``scripts/mutant_proof.py``. Each survivor is a patch on ``rtl/``
-in ``tests/cases/mutants``. The script copies ``rtl/`` twice under
+``make mutant-proofs`` (``mutants.mk``) runs ``scripts/mutant_proof.py`` on
+the survivors that no port can show. Each survivor is a patch on ``rtl/`` in
+``tests/cases/mutants``. The script copies ``rtl/`` twice under
 ``build/mutant_proofs``, applies the patch to the second copy, and reads the
-top with the changed module taken out. The modules of the other clock domains,
-the reset synchronizers, the window loader, the lanes, and every memory and
-clock gate cell are cut out as well, so that their outputs become free inputs.
-The original and the mutated module are then placed side by side in these
-surroundings. Both get the same inputs, and the original drives the rest of
-the design. SBY (``abc pdr``) proves that every output of the two copies is
-equal in every cycle, from a start of zeros with every free input arbitrary in
-every cycle. If it is, the rest of the design sees the same values with the
-mutant, so the whole block behaves the same.
+top with the changed module taken out. The modules of the APB and pixel
+domains, the reset synchronizers, the window loader, the lanes, and every
+memory and clock gate cell are cut out as well, so that their outputs become
+free inputs. Everything left runs on clk_core. SBY (``abc pdr``) then proves
+one of two claims, from a start of zeros with every free input arbitrary in
+every cycle:
 
-The free inputs allow more than the real surroundings do, so a proof holds for
-the design, while a failure can be spurious. A proof that ends undecided or
-times out (30 minutes) fails the target. ``test-mutant-proofs`` applies
-``bad_ingest_read_priority.patch``, which inverts the term that mutant 28
-drops, and passes only if the proof fails.
+* Both copies of the module side by side in these surroundings, with the same
+  inputs, give the same value on every output in every cycle. The original
+  copy drives the rest of the design.
+* A property file in ``tests/cases/mutants`` holds on the original module in
+  these surroundings. It computes the changed register or expression as the
+  patch does and requires that it matches the original wherever the module
+  reads it.
+
+Either way the rest of the design sees the same values with the mutant, so
+the whole block behaves the same. The free inputs allow more than the real
+surroundings do, so a proof holds for the design, while a failure can be
+spurious. A proof that ends undecided or times out (30 minutes) fails the
+target. The read points that a property lists are taken from the source, and
+the property file names them.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 40 36
 
    * - Target
-     - Patch
+     - Inputs
      - Result
    * - ``mutant-proof-25``
-     - ``m25_drive_update_offset.patch``
-     - Undecided. 12 of the 15 outputs of the drive update are proved equal,
-       and the 3 that carry the target word were still open at frame 250
-       after 25 minutes
+     - ``m25_drive_update_offset.patch`` and ``.sv``
+     - Proved in 3 s. The register that the mutant keeps equals
+       ``group_offset`` whenever the target word, ``head_slot`` or
+       ``write_slot`` reads it
    * - ``mutant-proof-28``
-     - ``m28_ingest_read_priority.patch``
-     - Undecided. 1 of the 30 outputs of the ingest is proved equal after 25
-       minutes
+     - ``m28_ingest_read_priority.patch`` and ``.sv``
+     - Undecided. The property was still open at frame 363 after 25
+       minutes, and the side-by-side form proved 1 of the 30 outputs in 25
+       minutes. The proof needs the whole life of a solve, from
+       ``frame_start`` to ``frame_release``, which PDR did not find
    * - ``test-mutant-proofs``
-     - ``bad_ingest_read_priority.patch``
-     - Fails as it must, at cycle 6, in 9 s
+     - ``bad_ingest_read_priority.patch``, which inverts the term that mutant
+       28 drops, and ``bad_ingest_never_writes.sv``, a false property
+     - Both refuted as they must be, at cycles 6 and 5, in 9 s and 5 s
+
+The side-by-side form of ``mutant-proof-25`` was undecided after 25 minutes,
+with 13 of the 15 outputs proved. The two open ones, the code word written
+and the drive data, carry the new codes through the drive update's
+multiplier, which the two copies duplicate.
 
 Mutants 7, 14 and 17 are not proved. Their changes reach the outputs of the
 changed module (the lane sums and the weight broadcast between groups), so the
-two copies differ at that boundary, and a proof must hold the lanes with their
-gated clock and the drive update in one unit. The script does not build that
-unit yet.
+two copies differ at that boundary. A proof must hold the lanes with their
+gated clock and the drive update in one unit, which the script does not build.
+
+The sign-off command replaces a mutant only where its own proof succeeds, so
+the figure above still counts survivors 25 and 28.
 
 The loader's retry after a lost read is never reached, because a pass first
 reads a row at least 90 cycles after its start, long after the previous pass's

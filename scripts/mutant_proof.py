@@ -57,7 +57,7 @@ def stub(source, module):
     return "(* blackbox *)\n" + header.group(0) + "\nendmodule\n"
 
 
-def read_side(out, name, rtl, top, boxed, everted, files):
+def read_side(out, name, rtl, top, boxed, everted, files, internal=()):
     # Read one module with the boxed modules as blackboxes, evert their instances
     sources = [str(out / "cells.sv")]
     for file_name in files:
@@ -75,6 +75,7 @@ def read_side(out, name, rtl, top, boxed, everted, files):
         "proc",
         f"expose -evert -sep __ {selection}",
         f"select -assert-none {selection}",
+        *[f"expose w:{wire}" for wire in internal],
         "memory_map",
         "opt_clean",
         "setundef -undriven -zero",
@@ -96,6 +97,8 @@ def main():
     parser.add_argument("--instance", required=True, help="its instance in the top")
     parser.add_argument("--cut", default="", help="modules of the surroundings that become free inputs")
     parser.add_argument("--inner", default="", help="modules inside the changed module shared by both copies")
+    parser.add_argument("--property", help="instead of the mutated copy, a property of the original's internal wires")
+    parser.add_argument("--expose", default="", help="internal wires of the module that the property reads")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--expect", choices=["equivalent", "different"], default="equivalent")
@@ -124,8 +127,11 @@ def main():
     # Read the surroundings, the original module and the mutated one
     surroundings = read_side(out, "surroundings", out / "gold" / "rtl", top, cut + [arguments.module],
                              cut + [arguments.module] + CELLS, design["files"])
-    gold = read_side(out, "gold", out / "gold" / "rtl", arguments.module, inner, inner + CELLS, design["files"])
-    gate = read_side(out, "gate", out / "gate" / "rtl", arguments.module, inner, inner + CELLS, design["files"])
+    internal = [name for name in arguments.expose.split(",") if name]
+    gold = read_side(out, "gold", out / "gold" / "rtl", arguments.module, inner, inner + CELLS, design["files"],
+                     internal)
+    gate = read_side(out, "gate", out / "gate" / "rtl", arguments.module, inner, inner + CELLS, design["files"],
+                     internal)
     if gold != gate:
         sys.exit("mutant_proof: FAIL the mutated module has other ports")
 
@@ -165,21 +171,29 @@ def main():
         lines.append(f"  assign gold_{port} = {source};")
         lines.append(f"  assign gate_{port} = {source};")
     for port, (direction, width) in gold.items():
-        if direction == "output" and "__" not in port:
+        if direction == "output" and "__" not in port and port not in internal:
             lines.append(f"  assign {names[arguments.instance + '__' + port]} = gold_{port};")
     connections = []
-    for side in ("gold", "gate"):
+    sides = ("gold",) if arguments.property else ("gold", "gate")
+    for side in sides:
         ports = ", ".join(f".{port}({side}_{port})" for port in gold)
         lines.append(f"  {side} {side}_copy ({ports});")
     surrounding_ports = ", ".join(f".{escape(port)}({names[port]})" for port in surroundings)
     lines.append(f"  surroundings surroundings_copy ({surrounding_ports});")
-    for port, (direction, width) in gold.items():
-        if direction == "output":
-            lines.append(f"  always @* assert (gold_{port} == gate_{port});")
-            connections.append(port)
+    # Check the property, or compare every output of the two copies
+    if arguments.property:
+        lines.append((ROOT / arguments.property).read_text().rstrip())
+    else:
+        for port, (direction, width) in gold.items():
+            if direction == "output":
+                lines.append(f"  always @* assert (gold_{port} == gate_{port});")
+                connections.append(port)
     lines.append("endmodule")
     (out / "proof.sv").write_text("\n".join(lines) + "\n")
-    print(f"mutant_proof: comparing {len(connections)} outputs of {arguments.instance}", flush=True)
+    if arguments.property:
+        print(f"mutant_proof: checking {arguments.property} on {arguments.instance}", flush=True)
+    else:
+        print(f"mutant_proof: comparing {len(connections)} outputs of {arguments.instance}", flush=True)
 
     # Prove from a start of zeros, every input free in every cycle
     sby = f"""[options]
@@ -217,13 +231,14 @@ setundef -zero -init
     print(f"mutant_proof: sby {verdict} after {elapsed:.0f} s, see {out / 'sby.log'}", flush=True)
 
     # Judge against the expected outcome
+    subject = arguments.property or arguments.patch
     if arguments.expect == "equivalent" and verdict == "PASS":
-        print(f"mutant_proof: PASS {arguments.patch} is equivalent to the design")
+        print(f"mutant_proof: PASS {subject} holds, so {arguments.patch} is equivalent to the design")
         return 0
     if arguments.expect == "different" and verdict == "FAIL":
-        print(f"mutant_proof: PASS {arguments.patch} differs from the design, as expected")
+        print(f"mutant_proof: PASS {subject} is refuted, as expected")
         return 0
-    print(f"mutant_proof: FAIL {arguments.patch} expected {arguments.expect}, sby gave {verdict}")
+    print(f"mutant_proof: FAIL {subject} expected {arguments.expect}, sby gave {verdict}")
     return 1
 
 
