@@ -42,6 +42,7 @@ early: flow-ci
 -include checks.mk
 -include handoff.mk
 -include picture.mk
+-include mutants.mk
 
 # Full sign-off: layout from a clean checkout, the sign-off command, then the own checks
 signoff: signoff-layout power-sources
