@@ -14,3 +14,4 @@ route_03,2026-12-25,65584dc,final,0.018,0.000,0.007,0,0,8365,58992,extracted SS 
 signoff_02,2026-12-25,0886adf,signoff,0.018,0.000,0.007,0,0,8143,58992,route_03 layout through the whole sign-off run: 24 checks pass; port register spread 56.9 ps; 8 slews; 29 unbuffered inputs; VSS drop 3.76%
 scan_hold_01,2026-12-26,3487155,cts,0.000,0.000,0.013,,,7895,55652,route_03 placement with the chains reordered along the clock leaves after the tree (latest clock first in 5 ps steps); 3183 hold buffers against 5725 in the route_03 tree stage; SS setup +0.2 ps and FF hold +13.1 ps on placement parasitics; 16 of 16 chains shift on the tree-stage netlist; not routed
 eco_01,2026-12-26,4f426ef,eco,,,,,,,,route_03 post_route.odb repaired with 17 slew buffers and 6 hold buffers (63 cells; 47 nets routed again on 4 threads); detailed route stopped with DRT-1231 in its third pass after 459 and 76 markers; extraction in the same session had left 1.5 million markers; no figures after the ECO
+mutants_03,2026-12-26,026d1e6,function,,,,,,,,third attempt at the mutant bar: no port stimulus for survivors 7 14 17 25 28; 25 proved equivalent by make mutant-proofs (not counted by the command); 28 undecided after 25 minutes; still 25 of 30 against 26
