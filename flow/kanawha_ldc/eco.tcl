@@ -153,15 +153,17 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 # The database keeps the first route's guides on every net, so track assignment still covers all nets.
 # The router's first passes skip every net that has wires, and clearing those guides instead left 1.5 million markers.
 # A pin of an untouched net can be left without an access point (DRT-1231).
-# The router then stops, so that net's wires are cleared too and the route is run again.
-for {set attempt 1} {1} {incr attempt} {
+# The router then stops, so that net's wires are cleared too and the route is run once more.
+set drc_count -1
+for {set attempt 1} {$attempt <= 2} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log -verbose 1} message]
   set log [utl::teeStringEnd]
   if {!$failed} {
+    set drc_count [detailed_route_num_drvs]
     break
   }
-  if {$attempt > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin_name]} {
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin_name]} {
     error "eco: detailed_route failed: $message"
   }
   set iterm [$block findITerm [string map {\\ {}} $pin_name]]
@@ -175,7 +177,26 @@ for {set attempt 1} {1} {incr attempt} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set drc_count [detailed_route_num_drvs]
+puts "eco: incremental route left [expr {$drc_count < 0 ? "a pin without access" : "$drc_count violations"}]"
+
+# Route every net again on the kept guides when the incremental route can't finish.
+# In the route_04 layout it stopped at 312 markers, mostly shorts on M6 between new and kept wires, which its later passes never ripped up.
+if {$drc_count != 0} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: routing every net again on the kept guides"
+  detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log -verbose 1
+  set drc_count [detailed_route_num_drvs]
+  set rerouted {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      lappend rerouted $net
+    }
+  }
+}
 check_antennas -report_file $out_dir/antenna.rpt
 
 # Fill every gap, decap cells first, in the flavour of the neighbours
