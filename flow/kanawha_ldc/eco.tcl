@@ -179,15 +179,17 @@ for {set attempt 1} {$attempt <= 2} {incr attempt} {
 }
 puts "eco: incremental route left [expr {$drc_count < 0 ? "a pin without access" : "$drc_count violations"}]"
 
-# Route every net again on the kept guides when the incremental route can't finish.
-# In the route_04 layout it stopped at 312 markers, mostly shorts on M6 between new and kept wires, which its later passes never ripped up.
+# Route every net again, globally and in detail, when the incremental route can't finish.
+# On the route_04 layout it stopped at 312 markers, 78 of them shorts on M6 over the target memories.
+# A detailed route of every net on the kept guides ended on the same 312, so the guides are made anew.
 if {$drc_count != 0} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: routing every net again on the kept guides"
+  puts "eco: routing every net again from a new global route"
+  global_route -congestion_report_file $out_dir/congestion_full.rpt
   detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log -verbose 1
   set drc_count [detailed_route_num_drvs]
   set rerouted {}
