@@ -73,7 +73,9 @@ foreach {layer adjustment} {M2 0.45 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15} {
 global_route -start_incremental
 
 # Repair slew, capacitance, setup and hold with local changes
-repair_design -slew_margin 10
+# A long-wire limit above the die keeps repair from splitting nets in the macro pin channels.
+# On the route_04 layout those splits left 312 markers that no route could clear, most of them shorts with memory read nets.
+repair_design -slew_margin 5 -max_wire_length 1000
 repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 -skip_buffer_removal
 
 # Find the new, resized and rewired cells
@@ -145,6 +147,9 @@ foreach name [dict keys $reroute] {
   }
 }
 puts "eco: [llength $rerouted] nets to route again"
+
+# Tie the new cells to the supplies before routing
+global_connect
 
 # Route the changed nets globally
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
