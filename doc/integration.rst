@@ -10,8 +10,8 @@ points on a 30 um pitch. These notes tell you what you need to place, power,
 time and test the block in the chip. The behaviour at the ports is specified
 in ``doc/interface.rst``.
 
-The figures here come from run route_03 (``runs/route_03.rst``) and its
-sign-off run signoff_02 (``runs/signoff_02.rst``) unless a row names another
+The figures here come from run route_04 (``runs/route_04.rst``) and its
+sign-off run signoff_03 (``runs/signoff_03.rst``) unless a row names another
 run. The block is not signed off yet, and the open items are listed at the
 end.
 
@@ -22,7 +22,7 @@ Every pin lies on an outer edge of the L, and no pin lies on the two notch
 edges. Pins on the north and south edges are on M5, and pins on the west and
 east edges are on M4. The flow places them in ``flow/kanawha_ldc/floorplan.tcl``
 within a region for each interface. The table was read from the final
-database of route_03. The origin is the southwest corner of the bounding box.
+database of route_03, and the floorplan of route_04 places them alike. The origin is the southwest corner of the bounding box.
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +87,8 @@ database of route_03. The origin is the southwest corner of the bounding box.
 
 The block has 288 signal ports. The constraints assume that every input is
 driven by BUFx2_ASAP7_75t_R and that every output sees 10 fF. Every data,
-reset and scan port has a buffer placed beside its pin in the flow since
-route_03, and the clock ports go straight to the clock trees.
+reset and scan port has a buffer placed beside its pin (route_04 onward),
+and the clock ports go straight to the clock trees.
 
 Clocks
 ------
@@ -126,8 +126,8 @@ constraints bound each direction to one core period (1.122 ns) with no hold
 check. You need no constraint between the clocks at the chip level beyond
 declaring them asynchronous.
 
-The clocks are propagated. In route_03 the clk_core registers arrive 335.5 to
-429.4 ps after the clk_core pin at SS (mean 372.5 ps). The Liberty models of
+The clocks are propagated. In route_04 the clk_core registers arrive 345.5 to
+418.3 ps after the clk_core pin at SS (mean 370.4 ps). The Liberty models of
 the hand-off carry each tree's latency on the clock pin.
 
 Constraints by mode
@@ -214,7 +214,7 @@ flow writes it to ``build/flow/kanawha_ldc/scan_chains.txt``.
 
    * - Chains
      - Clock
-     - Flip-flops a chain (route_03)
+     - Flip-flops a chain (route_04)
      - Input
      - Output
    * - 0 and 1
@@ -224,7 +224,7 @@ flow writes it to ``build/flow/kanawha_ldc/scan_chains.txt``.
      - scan_out[0], scan_out[1]
    * - 2 to 14
      - clk_core
-     - 467 to 469
+     - 468
      - scan_in[2] to scan_in[14]
      - scan_out[2] to scan_out[14]
    * - 15
@@ -233,10 +233,9 @@ flow writes it to ``build/flow/kanawha_ldc/scan_chains.txt``.
      - scan_in[15]
      - scan_out[15]
 
-The route_03 layout holds 7,095 scan flip-flops. Its chains were stitched in
-placement order, before the reorder along the clock leaves joined the flow
-(``runs/scan_hold_01.rst``). ``make scan-shift`` shifted 128 bits through
-each of its 16 chains, and all 16 passed.
+The route_04 layout holds 7,095 scan flip-flops, with its chains reordered
+along the clock leaves (``runs/scan_hold_01.rst``). ``make scan-shift``
+shifted a pattern through each of its 16 chains, and all 16 passed.
 
 .. list-table::
    :header-rows: 1
@@ -290,19 +289,21 @@ The VDD and VSS straps on M7 alternate 15 um apart, and a VSS strap stands at
 each edge of the core. The feed points lie on the M7 straps on a 30 um pitch
 along each strap. The power-grid stage writes their coordinates to
 ``build/flow/kanawha_ldc/power_sources.toml``, and the sign-off configuration
-keeps a copy in ``signoff/kanawha_ldc.power.toml``. Note that the route_03 grid
-had M6 straps of 0.288 um and its M7 straps at other positions, without a VSS
-strap at each edge of the core, so its 48 feed points on each net differ from
-those of the current flow. Take the coordinates from the final run.
+keeps a copy in ``signoff/kanawha_ldc.power.toml``. The route_04 grid has 48
+VDD and 54 VSS feed points, and its straps take 12.27% of the M6 tracks and
+4.13% of the M7 tracks.
 
 Each 256x128 macro is budgeted at 3.5 mW and the 256x64 at 2.5 mW, 44.5 mW in
 all. These figures are estimates on abstract models. The whole block drew
-97.9 mW on the bench workload at TT in signoff_02, also an estimate, because
+97.5 mW on the bench workload at TT in signoff_03 (77.5 mW of it in the
+macros), also an estimate, because
 the macros' power rests on their typical view. The specification allows 3%
 static drop on each rail of the block, measured from the feed points. Your
 chip-level drop adds to it, so you must budget the two together.
 
-IR: figure from the final sign-off run
+In signoff_03 the worst static drop is 1.89% (13.3 mV) on VDD, at the weight
+table, and 1.81% (12.7 mV) on VSS, at clock buffers above the codes macros
+(``runs/ir_01.rst``).
 
 Notch and keep-outs
 -------------------
@@ -421,19 +422,20 @@ so you must apply the chip's own. Time them with propagated clocks, because
 the clock pins carry the tree latency. Every arc through a macro is an
 estimate.
 
-On the route_03 views, ``make handoff test-handoff`` took 5 min 43 s on two
-threads. The LEF read back with 288 of 288 ports on an outer edge of the
-L. The netlist, SPEF and function constraints timed with +17.9 ps of setup
-slack and +21.7 ps of hold slack at SS, and the shift constraints with
-+547.0 ps and +36.1 ps. The census found no shape on M8, M9, V7, V8 or V9, and
-the straps of that earlier grid took 6.99% of the M6 tracks (limit 15%) and
-3.93% of the M7 tracks (limit 25%).
+On the route_04 views, ``make handoff`` took 7 min 24 s on two threads. The
+LEF read back with 288 of 288 ports on an outer edge of the L. The netlist,
+SPEF and function constraints timed with +18.8 ps of setup slack and
++32.1 ps of hold slack at SS, and the shift constraints with +566.8 ps and
++32.1 ps. The SS model matched the flat layout without derates to 0.00 ps on
+the setup time of ``stats_data[45]`` (79.0 ps rise, 61.0 ps fall), and it lies
+12.2 ps below the flat figure with 5% derates, which you must add. The census
+found no shape on M8, M9, V7, V8 or V9.
 
 Open items
 ----------
 
-These checks still fail on the route_03 layout (signoff_02), as listed in
-``signoff/pending``.
+The block is not signed off. These checks still fail on the route_04 layout
+(signoff_03), as listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -446,22 +448,13 @@ These checks still fail on the route_03 layout (signoff_02), as listed in
      - 25 of 30 caught. The five survivors change nothing that a port can
        show (``doc/verification.rst``).
      - 85%
-   * - Port register spread, clk_core
-     - 56.9 ps at SS, 30 of 1,088 port registers
-     - 56.1 ps (5% of the period)
+   * - Hold at FF
+     - -2.3 ps on 2 endpoints, ``table_access_data[101]`` into
+       ``u_gains_bank2`` ``wd_in[101]``
+     - 0 ps
+   * - Clock-pin slew at TT
+     - 66.6 ps on one pin, ``code_write_data[90]``
+     - 60 ps
    * - Slew
-     - Eight input pins of one net at 337 ps (SS and TT) and 345 ps (FF)
+     - 4 pins, worst 359.6 ps at SS
      - 320 ps
-   * - Buffers at input ports
-     - 29 input ports reach logic with no buffer between
-     - Every port
-   * - Static IR drop, VSS
-     - 3.76% (26.3 mV) at u_codes_set1_bank2, VDD within
-     - 3%
-   * - Run record
-     - Written once the sign-off layout stands
-     -
-
-.. note::
-
-   Placeholder. The final sign-off run will update this table.

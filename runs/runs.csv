@@ -15,3 +15,8 @@ signoff_02,2026-12-25,0886adf,signoff,0.018,0.000,0.007,0,0,8143,58992,route_03 
 scan_hold_01,2026-12-26,3487155,cts,0.000,0.000,0.013,,,7895,55652,route_03 placement with the chains reordered along the clock leaves after the tree (latest clock first in 5 ps steps); 3183 hold buffers against 5725 in the route_03 tree stage; SS setup +0.2 ps and FF hold +13.1 ps on placement parasitics; 16 of 16 chains shift on the tree-stage netlist; not routed
 eco_01,2026-12-26,4f426ef,eco,,,,,,,,route_03 post_route.odb repaired with 17 slew buffers and 6 hold buffers (63 cells; 47 nets routed again on 4 threads); detailed route stopped with DRT-1231 in its third pass after 459 and 76 markers; extraction in the same session had left 1.5 million markers; no figures after the ECO
 mutants_03,2026-12-26,026d1e6,function,,,,,,,,third attempt at the mutant bar: no port stimulus for survivors 7 14 17 25 28; 25 proved equivalent by make mutant-proofs (not counted by the command); 28 undecided after 25 minutes; still 25 of 30 against 26
+route_04,2026-12-26,d996c2c,post_route,0.0188,0.000,-0.0023,0,0,7884,55588,first layout with the skid output buffers and buffered ports and the new grid and the scan reorder; 2618 CTS hold buffers; extracted SS setup +87.2 ps before the post-route repair and +18.8 ps after its full reroute; FF hold -2.3 ps on 2 endpoints; 4 slew misses; TT clock-pin slew 66.6 ps on one leaf; 59 minutes to post_route on 8 threads
+eco_02,2026-12-26,5fa98d3,eco,0.0188,0.000,-0.0023,,0,7884,55588,four ECO attempts on route_04: the repair (17 to 23 buffers and 5 hold buffers) cleared hold and slew in its session but no route of it finished (312 or 290 markers with incremental and full reroutes); the unchanged post-route layout read back in a new session also gave markers and DRT-1231; the stage keeps the post-route layout
+ir_01,2026-12-26,a58b6b9,pdn,,,,,,,,grid trials on the route_03 layout with the sign-off IR analysis: M6 straps 0.576 um and M7 from 1.6 um (a VSS strap at each core edge) took VSS from 3.75% to 1.75% and VDD from 2.37% to 1.92%; signoff_03 measures 1.89% and 1.81%
+signoff_03,2026-12-26,47e32b7,signoff,0.0188,0.000,-0.0023,0,0,7884,55588,make signoff on route_04: 24 checks pass; port-register spread 35.7 ps; IR 1.89%; every port buffered; open: hold -2.3 ps at FF; TT clock-pin slew 66.6 ps; 4 slews; mutants 25 of 30; recorded in runs/signoff.csv
+post_route_margins,2026-12-26,a3f18a8,post_route,,,,,,,,post-route repair with 30 ps hold and 60 ps slew margins on route_04 inserted 9293 hold buffers and 3802 slew buffers; stopped before the reroute and reverted in 2364d69
