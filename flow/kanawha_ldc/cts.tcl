@@ -33,6 +33,96 @@ set tree_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] \
   -sink_clustering_enable -repair_clock_nets
 
+# Split the leaves that reach too far.
+# The tree builder clustered seven sparse registers along the top of the macro row into one leaf whose last
+# clock pin stood 88 um from its driver, and that pin's slew was 66 ps at TT against the 60 ps limit.
+# Every other leaf of that tree reached 34 um at most. A leaf beyond the reach limit keeps the registers on
+# one side of its widest gap, and the rest move to a copy of its driver, fed like it and placed among them,
+# so that they keep the tree's depth.
+set leaf_reach_limit 50.0
+set dbu [$block getDbUnitsPerMicron]
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  return $sinks
+}
+proc leaf_reach {net sinks} {
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  set reach 0
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  return $reach
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_* [$net getName]] && [$net getFirstOutput] ne "NULL"} {
+    lappend leaves $net
+  }
+}
+set split_count 0
+while {[llength $leaves] > 0} {
+  set net [lindex $leaves 0]
+  set leaves [lrange $leaves 1 end]
+  set sinks [leaf_sinks $net]
+  set reach [expr {[leaf_reach $net $sinks] / double($dbu)}]
+  if {$reach <= $leaf_reach_limit || [llength $sinks] < 2} {
+    continue
+  }
+  # Cut along the wider side of the sinks' box, at its widest gap
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $sinks]} {incr i} {
+    set gap [expr {[lindex $sinks $i $axis] - [lindex $sinks [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set low [lrange $sinks 0 [expr {$cut - 1}]]
+  set high [lrange $sinks $cut end]
+
+  # The side nearer the driver stays on the leaf
+  set driver [[$net getFirstOutput] getInst]
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  set driver_position [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set low_distance [expr {abs([lindex $low end $axis] - $driver_position)}]
+  set high_distance [expr {abs([lindex $high 0 $axis] - $driver_position)}]
+  set moved [expr {$low_distance <= $high_distance ? $high : $low}]
+
+  set copy [odb::dbInst_create $block [$driver getMaster] "clkbuf_split_[$driver getId]"]
+  set copy_net [odb::dbNet_create $block "clknet_split_[$driver getId]"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $moved {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $copy setPlacementStatus PLACED
+  incr split_count
+  puts [format "cts: %s reached %.1f um; %d of its %d clock pins moved to %s" \
+          [$net getName] $reach [llength $moved] [llength $sinks] [$copy_net getName]]
+  lappend leaves $net $copy_net
+}
+puts "cts: $split_count leaves split at a reach of $leaf_reach_limit um"
+
 # Find for each memory the leaf of its clock's register tree nearest its clock pin
 foreach entry $memory_clocks {
   lassign $entry inst root

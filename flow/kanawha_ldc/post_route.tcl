@@ -12,14 +12,10 @@ source $derived_dir/setRC.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
+source [file join [file dirname [info script]] eco_round.tcl]
+
 # Extract the routed wires for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/$design.spef
-file delete $design.totCap
-foreach corner {ss ff} {
-  read_spef -corner $corner $out_dir/$design.spef
-}
+extract_corners $build_dir/route.odb $out_dir/$design.spef
 
 # Read the constraints on the extracted clock arrivals
 set ::clock_tree_built 1
@@ -28,9 +24,7 @@ read_constraints $sdc_func
 # Free the scan enable, so that shift paths keep their hold repair
 unset_case_analysis [get_ports scan_en]
 
-foreach corner {ss ff} {
-  puts "post_route: before repair at $corner: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $corner max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $corner min]]] ps"
-}
+report_violations post_route "before repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical_before.rpt
 
 # Repair slew, setup and hold, with the fill taken out to make room.
@@ -54,5 +48,34 @@ foreach {layer adjustment} {M2 0.45 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15} {
 }
 global_route -congestion_report_file $out_dir/congestion.rpt
 detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log -verbose 1
+set drc_count [detailed_route_num_drvs]
+puts "post_route: full reroute left $drc_count violations"
+if {$drc_count != 0} {
+  error "post_route: the full reroute left $drc_count violations"
+}
+set rerouted_odb $out_dir/rerouted.odb
+write_db $rerouted_odb
+
+# Repair once more on the extracted wires of the new route, and route only what changed, in this session.
+# The full reroute moved the wires that the first repair was timed on: on the route_04 layout it left hold at -2.3 ps
+# and four slews over the limit. In a new session the detailed router no longer reaches the same pin access and
+# stopped near 300 markers on that layout (runs/eco_02.rst); in the session that routed it, the same repair routed clean.
+extract_corners $rerouted_odb $out_dir/rerouted.spef
+set violations [report_violations post_route "after full reroute"]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical_rerouted.rpt
+if {$violations > 0} {
+  set drc_count [eco_round post_route $block $out_dir]
+  if {$drc_count != 0} {
+    # Keep the clean full reroute, so that the misses go on to the ECO stage and to sign-off with their figures
+    puts "post_route: the repair could not be routed, so the full reroute is kept"
+    file copy -force $rerouted_odb $build_dir/post_route.odb
+    exit 0
+  }
+  write_db $build_dir/post_route.odb
+  extract_corners $build_dir/post_route.odb $out_dir/repaired.spef
+  report_violations post_route "after the repair's route"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical_after.rpt
+} else {
+  write_db $build_dir/post_route.odb
+}
 check_antennas -report_file $out_dir/antenna.rpt
-write_db $build_dir/post_route.odb
