@@ -20,3 +20,5 @@ eco_02,2026-12-26,5fa98d3,eco,0.0188,0.000,-0.0023,,0,7884,55588,four ECO attemp
 ir_01,2026-12-26,a58b6b9,pdn,,,,,,,,grid trials on the route_03 layout with the sign-off IR analysis: M6 straps 0.576 um and M7 from 1.6 um (a VSS strap at each core edge) took VSS from 3.75% to 1.75% and VDD from 2.37% to 1.92%; signoff_03 measures 1.89% and 1.81%
 signoff_03,2026-12-26,47e32b7,signoff,0.0188,0.000,-0.0023,0,0,7884,55588,make signoff on route_04: 24 checks pass; port-register spread 35.7 ps; IR 1.89%; every port buffered; open: hold -2.3 ps at FF; TT clock-pin slew 66.6 ps; 4 slews; mutants 25 of 30; recorded in runs/signoff.csv
 post_route_margins,2026-12-26,a3f18a8,post_route,,,,,,,,post-route repair with 30 ps hold and 60 ps slew margins on route_04 inserted 9293 hold buffers and 3802 slew buffers; stopped before the reroute and reverted in 2364d69
+clock_leaf_01,2026-12-26,0a2d029,cts,0.0673,0.000,0.0140,,,,,route_04 placement with clock leaves split at a reach of 50 um: one leaf (88.5 um) split; no clock pin over 45 ps at TT on placement estimates (60.1 ps before); 2636 hold buffers against 2618
+eco_03,2026-12-26,0a2d029,post_route,0.0213,0.000,0.0061,0,0,,,route_04 route.odb through the post-route repair and full reroute and then a repair on the extracted reroute with an incremental route in the same session: 17 slew buffers and 3 hold buffers (30 cells changed); 1346 73 57 0 markers in 7.6 minutes; SS setup +18.8 to +21.3 ps; FF hold -2.3 to +6.1 ps; slews 4 to 0
