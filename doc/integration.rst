@@ -10,9 +10,9 @@ points on a 30 um pitch. These notes tell you what you need to place, power,
 time and test the block in the chip. The behaviour at the ports is specified
 in ``doc/interface.rst``.
 
-The figures here come from run route_04 (``runs/route_04.rst``) and its
-sign-off run signoff_03 (``runs/signoff_03.rst``) unless a row names another
-run. The block is not signed off yet, and the open items are listed at the
+The figures here come from run route_05 (``runs/route_05.rst``) and its
+sign-off run signoff_04 (``runs/signoff_04.rst``) unless a row names another
+run. The block is not signed off yet, and the open item is listed at the
 end.
 
 Pins
@@ -22,7 +22,7 @@ Every pin lies on an outer edge of the L, and no pin lies on the two notch
 edges. Pins on the north and south edges are on M5, and pins on the west and
 east edges are on M4. The flow places them in ``flow/kanawha_ldc/floorplan.tcl``
 within a region for each interface. The table was read from the final
-database of route_03, and the floorplan of route_04 places them alike. The origin is the southwest corner of the bounding box.
+database of route_03, and the floorplan of route_04 and route_05 places them alike. The origin is the southwest corner of the bounding box.
 
 .. list-table::
    :header-rows: 1
@@ -126,8 +126,9 @@ constraints bound each direction to one core period (1.122 ns) with no hold
 check. You need no constraint between the clocks at the chip level beyond
 declaring them asynchronous.
 
-The clocks are propagated. In route_04 the clk_core registers arrive 345.5 to
-418.3 ps after the clk_core pin at SS (mean 370.4 ps). The Liberty models of
+The clocks are propagated. In route_04 the clk_core registers arrived 345.5 to
+418.3 ps after the clk_core pin at SS (mean 370.4 ps); in route_05 the mean is
+371.2 ps at SS, 276.8 ps at TT and 224.6 ps at FF (signoff_04). The Liberty models of
 the hand-off carry each tree's latency on the clock pin.
 
 Constraints by mode
@@ -214,7 +215,7 @@ flow writes it to ``build/flow/kanawha_ldc/scan_chains.txt``.
 
    * - Chains
      - Clock
-     - Flip-flops a chain (route_04)
+     - Flip-flops a chain (route_05)
      - Input
      - Output
    * - 0 and 1
@@ -233,7 +234,7 @@ flow writes it to ``build/flow/kanawha_ldc/scan_chains.txt``.
      - scan_in[15]
      - scan_out[15]
 
-The route_04 layout holds 7,095 scan flip-flops, with its chains reordered
+The route_05 layout holds 7,095 scan flip-flops, with its chains reordered
 along the clock leaves (``runs/scan_hold_01.rst``). ``make scan-shift``
 shifted a pattern through each of its 16 chains, and all 16 passed.
 
@@ -289,21 +290,21 @@ The VDD and VSS straps on M7 alternate 15 um apart, and a VSS strap stands at
 each edge of the core. The feed points lie on the M7 straps on a 30 um pitch
 along each strap. The power-grid stage writes their coordinates to
 ``build/flow/kanawha_ldc/power_sources.toml``, and the sign-off configuration
-keeps a copy in ``signoff/kanawha_ldc.power.toml``. The route_04 grid has 48
+keeps a copy in ``signoff/kanawha_ldc.power.toml``. The route_05 grid, the same as route_04's, has 48
 VDD and 54 VSS feed points, and its straps take 12.27% of the M6 tracks and
 4.13% of the M7 tracks.
 
 Each 256x128 macro is budgeted at 3.5 mW and the 256x64 at 2.5 mW, 44.5 mW in
 all. These figures are estimates on abstract models. The whole block drew
-97.5 mW on the bench workload at TT in signoff_03 (77.5 mW of it in the
+97.6 mW on the bench workload at TT in signoff_04 (77.5 mW of it in the
 macros), also an estimate, because
 the macros' power rests on their typical view. The specification allows 3%
 static drop on each rail of the block, measured from the feed points. Your
 chip-level drop adds to it, so you must budget the two together.
 
-In signoff_03 the worst static drop is 1.89% (13.3 mV) on VDD, at the weight
-table, and 1.81% (12.7 mV) on VSS, at clock buffers above the codes macros
-(``runs/ir_01.rst``).
+In signoff_04 the worst static drop is 1.89% (13.3 mV) on VDD, at the weight
+table, and 1.80% (12.6 mV) on VSS, at a clock buffer above the codes macros
+(``runs/ir_01.rst`` for the grid's trials).
 
 Notch and keep-outs
 -------------------
@@ -422,20 +423,20 @@ so you must apply the chip's own. Time them with propagated clocks, because
 the clock pins carry the tree latency. Every arc through a macro is an
 estimate.
 
-On the route_04 views, ``make handoff`` took 7 min 24 s on two threads. The
-LEF read back with 288 of 288 ports on an outer edge of the L. The netlist,
-SPEF and function constraints timed with +18.8 ps of setup slack and
-+32.1 ps of hold slack at SS, and the shift constraints with +566.8 ps and
-+32.1 ps. The SS model matched the flat layout without derates to 0.00 ps on
-the setup time of ``stats_data[45]`` (79.0 ps rise, 61.0 ps fall), and it lies
-12.2 ps below the flat figure with 5% derates, which you must add. The census
-found no shape on M8, M9, V7, V8 or V9.
+On the route_05 views, ``make handoff`` took about 7 minutes on two threads.
+The LEF read back with 288 of 288 ports on an outer edge of the L. The
+netlist, SPEF and function constraints timed with +35.1 ps of setup slack and
++32.6 ps of hold slack at SS, and the shift constraints with +549.1 ps and
++33.0 ps. The SS model matched the flat layout without derates to 0.00 ps on
+the setup time of ``stats_data[45]`` (83.9 ps rise, 64.9 ps fall), and it lies
+12.4 ps below the flat figure with 5% derates, which you must add. The census
+found no shape on M8, M9, V7, V8 or V9 (``runs/route_05.rst``).
 
 Open items
 ----------
 
-The block is not signed off. These checks still fail on the route_04 layout
-(signoff_03), as listed in ``signoff/pending``.
+The block is not signed off. One check still fails on the route_05 layout
+(signoff_04), as listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -448,13 +449,3 @@ The block is not signed off. These checks still fail on the route_04 layout
      - 25 of 30 caught. The five survivors change nothing that a port can
        show (``doc/verification.rst``).
      - 85%
-   * - Hold at FF
-     - -2.3 ps on 2 endpoints, ``table_access_data[101]`` into
-       ``u_gains_bank2`` ``wd_in[101]``
-     - 0 ps
-   * - Clock-pin slew at TT
-     - 66.6 ps on one pin, ``code_write_data[90]``
-     - 60 ps
-   * - Slew
-     - 4 pins, worst 359.6 ps at SS
-     - 320 ps

@@ -453,6 +453,12 @@ gated clock and the drive update in one unit, which the script does not build.
 The sign-off command replaces a mutant only where its own proof succeeds, so
 the figure above still counts survivors 25 and 28.
 
+Version 1.6d of the command also sets aside, without proof, a mutant that
+changes only a memory's idle pins, reads that no output uses, the order of
+words, or scan mode, and draws another in its place. In signoff_04
+(``runs/signoff_04.rst``) it set aside and redrew 10 mutants, and the same
+five survivors remained, 25 of 30 caught.
+
 The loader's retry after a lost read is never reached, because a pass first
 reads a row at least 90 cycles after its start, long after the previous pass's
 last write to that code set. The sign-off configuration excludes it from the

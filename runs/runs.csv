@@ -22,3 +22,5 @@ signoff_03,2026-12-26,47e32b7,signoff,0.0188,0.000,-0.0023,0,0,7884,55588,make s
 post_route_margins,2026-12-26,a3f18a8,post_route,,,,,,,,post-route repair with 30 ps hold and 60 ps slew margins on route_04 inserted 9293 hold buffers and 3802 slew buffers; stopped before the reroute and reverted in 2364d69
 clock_leaf_01,2026-12-26,0a2d029,cts,0.0673,0.000,0.0140,,,,,route_04 placement with clock leaves split at a reach of 50 um: one leaf (88.5 um) split; no clock pin over 45 ps at TT on placement estimates (60.1 ps before); 2636 hold buffers against 2618
 eco_03,2026-12-26,0a2d029,post_route,0.0213,0.000,0.0061,0,0,,,route_04 route.odb through the post-route repair and full reroute and then a repair on the extracted reroute with an incremental route in the same session: 17 slew buffers and 3 hold buffers (30 cells changed); 1346 73 57 0 markers in 7.6 minutes; SS setup +18.8 to +21.3 ps; FF hold -2.3 to +6.1 ps; slews 4 to 0
+route_05,2026-12-26,90add6f,post_route,0.0367,0.000,0.0099,0,0,7884,55616,make signoff in a clean clone: clock leaves split at 50 um (one leaf) and a same-session ECO round after the post-route full reroute (8 buffers and 10 hold buffers; 38 nets rerouted to 0 markers); extracted SS setup +37.7 ps and FF hold +9.9 ps with no slew miss; 81 minutes to post_route on 8 threads
+signoff_04,2026-12-26,90add6f,signoff,0.0367,0.000,0.0099,0,0,7884,55616,make signoff on route_05: SIGNOFF OPEN with 28 checks passed and only mutants open (25 of 30); slack clocks and electrical pass (TT clock-pin slew 21.5 ps; worst slew 295.9 ps); IR 1.89%/1.80%; own checks pass; recorded in runs/signoff.csv; 1 h 53 min in all
