@@ -24,3 +24,4 @@ clock_leaf_01,2026-12-26,0a2d029,cts,0.0673,0.000,0.0140,,,,,route_04 placement 
 eco_03,2026-12-26,0a2d029,post_route,0.0213,0.000,0.0061,0,0,,,route_04 route.odb through the post-route repair and full reroute and then a repair on the extracted reroute with an incremental route in the same session: 17 slew buffers and 3 hold buffers (30 cells changed); 1346 73 57 0 markers in 7.6 minutes; SS setup +18.8 to +21.3 ps; FF hold -2.3 to +6.1 ps; slews 4 to 0
 route_05,2026-12-26,90add6f,post_route,0.0367,0.000,0.0099,0,0,7884,55616,make signoff in a clean clone: clock leaves split at 50 um (one leaf) and a same-session ECO round after the post-route full reroute (8 buffers and 10 hold buffers; 38 nets rerouted to 0 markers); extracted SS setup +37.7 ps and FF hold +9.9 ps with no slew miss; 81 minutes to post_route on 8 threads
 signoff_04,2026-12-26,90add6f,signoff,0.0367,0.000,0.0099,0,0,7884,55616,make signoff on route_05: SIGNOFF OPEN with 28 checks passed and only mutants open (25 of 30); slack clocks and electrical pass (TT clock-pin slew 21.5 ps; worst slew 295.9 ps); IR 1.89%/1.80%; own checks pass; recorded in runs/signoff.csv; 1 h 53 min in all
+release_1.0,2026-12-26,5d2ea05,release,0.0367,0.000,0.0099,0,0,7884,55616,clean clone of the release commit: make signoff SIGNOFF OPEN with 29 checks passed (record within bounds of signoff_04) and mutants open; make handoff built and read back every view; signoff run --release SIGNOFF FAIL on mutants alone (25 of 30); 1 h 55 min in all

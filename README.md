@@ -71,6 +71,13 @@ grid and IR drop, power, and every own check. What is open: the mutant bar, 25
 of 30 caught against 26 (`signoff/pending`). The release bars of `--release`
 admit no open item, so that run fails on it.
 
+The release commit is 5d2ea05. Its release run (`runs/release_1.0.rst`)
+rebuilt route_05 from a clean clone, with every main figure of signoff_04
+again: `make signoff` ended in SIGNOFF OPEN with 29 checks passed (the
+`record` check among them) and the mutant bar open, `make handoff` built and
+read back every view, and `signoff run --release` ended in SIGNOFF FAIL on the
+mutant bar alone.
+
 The post-route stage repairs twice: once before a full reroute, and once on
 the extracted wires of that reroute, whose changed nets it routes again in the
 same session (`runs/eco_03.rst`). The ECO stage (`make eco`) then opens the
