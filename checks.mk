@@ -6,11 +6,16 @@ FINAL_GDS ?= build/flow/kanawha_ldc/final.gds
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 1
 POWER_SOURCES := build/signoff_cfg/kanawha_ldc.power.toml
 
-.PHONY: own-checks reset-x vt-mix layer-census test-own-checks test-reset-x test-vt-mix test-strap-occupancy power-sources
+.PHONY: own-checks reset-x vt-mix layer-census clock-gate clock-gate-netlist test-own-checks test-reset-x test-vt-mix test-strap-occupancy test-power-rules power-sources
 
 reset_x_command = python3 scripts/reset_x_sim.py --work $(CHECKS_BUILD)/reset_x 2>&1 | tee $(CHECKS_BUILD)/reset_x.log
 vt_mix_command = CHECK_ODB=$(FINAL_ODB) $(CHECK_OPENROAD) scripts/vt_mix.tcl 2>&1 | grep -v '^\[INFO ODB' | tee $(CHECKS_BUILD)/vt_mix.rpt
 layer_census_command = $(PYTHON_EXE) scripts/layer_census.py $(FINAL_GDS) --out $(CHECKS_BUILD)/layer_census.rst
+clock_gate_command = python3 scripts/clock_gate_sim.py --work $(CHECKS_BUILD)/clock_gate -j 4 2>&1 | tee $(CHECKS_BUILD)/clock_gate.log
+# The final netlist as the layout database writes it, in the runs that start no solve or a short one
+CLOCK_GATE_NETLIST_RUNS := --run "+test=apb +seed=4" --run "+test=reset_alone +seed=5" --run "+test=commit +seed=3"
+clock_gate_netlist_command = python3 scripts/clock_gate_sim.py --work $(CHECKS_BUILD)/clock_gate_final \
+	--netlist build/flow/kanawha_ldc/final.v $(CLOCK_GATE_NETLIST_RUNS) -j 4 2>&1 | tee $(CHECKS_BUILD)/clock_gate_final.log
 
 # Run every own check in turn and fail at the end if any failed
 own-checks:
@@ -19,6 +24,8 @@ own-checks:
 	echo "own-checks: reset-x"; ( $(reset_x_command) ) || failed="$$failed reset-x"; \
 	echo "own-checks: vt-mix"; ( $(vt_mix_command) ) || failed="$$failed vt-mix"; \
 	echo "own-checks: layer-census"; ( $(layer_census_command) ) || failed="$$failed layer-census"; \
+	echo "own-checks: clock-gate"; ( $(clock_gate_command) ) || failed="$$failed clock-gate"; \
+	echo "own-checks: clock-gate-netlist"; ( $(clock_gate_netlist_command) ) || failed="$$failed clock-gate-netlist"; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
 	echo "own-checks: every check passed"
 
@@ -37,8 +44,25 @@ layer-census:
 	mkdir -p $(CHECKS_BUILD)
 	$(layer_census_command)
 
+# Clock gates run and stop as the specification's power behaviour says, in
+# every bench run on the RTL (the sign-off bench can't name the gates)
+clock-gate:
+	mkdir -p $(CHECKS_BUILD)
+	$(clock_gate_command)
+
+# The same on the final netlist, in three runs
+clock-gate-netlist:
+	mkdir -p $(CHECKS_BUILD)
+	$(clock_gate_netlist_command)
+
 # Each own check must fail on its bad case
-test-own-checks: test-reset-x test-vt-mix test-layer-census test-strap-occupancy
+test-own-checks: test-reset-x test-vt-mix test-layer-census test-strap-occupancy test-power-rules
+
+# Each rule of the power behaviour, in the clock-gate check and in the bench's
+# memory-enable monitor, must fail on a design patched to break it
+test-power-rules:
+	mkdir -p $(CHECKS_BUILD)
+	python3 scripts/power_rule_cases.py --work $(CHECKS_BUILD)/power_rules --parallel 4 -j 2 2>&1 | tee $(CHECKS_BUILD)/power_rules.log
 
 test-reset-x:
 	mkdir -p $(CHECKS_BUILD)/tests

@@ -382,6 +382,14 @@ the clk_apb domain a few cycles after the event. ``BUSY`` is high while a solve
 runs. ``CORE_RESET`` is high while the core domain is in reset. ``RESTORED`` is
 set when the block has re-sent the configuration after a core reset.
 
+Power while idle: once ``BUSY`` is low, the output ports have sent the last
+beat of every solve, no write to ``TABLE_CMD`` is in progress and no
+statistics beat has arrived for 32 clk_core cycles, the core is idle. Then
+every clock gate of the core is stopped and no memory is enabled; a table
+command enables only the memory that ``TABLE_ADDR`` names, in one cycle. The
+rules, with their cycle offsets, are in the specification's "Power
+behaviour" (G1 to G5, M1 to M5).
+
 Configuration and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

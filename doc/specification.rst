@@ -562,6 +562,92 @@ of four lanes, the window and the loader while no pass runs. Their test enable
 is ``scan_en``. Each enable includes the core domain's synchronous reset, so
 that gated registers see every reset.
 
+Power behaviour
+---------------
+
+The rules below say when each clock gate must stop and may run, and when each
+memory's chip enable (``ce_in``) must be low and may be high. Each rule is
+given once, with the edge offsets that verification uses.
+
+Terms:
+
+* A core edge is a rising edge of clk_core. Edge *n* of a core reset is the
+  *n*-th core edge after ``rst_core_n`` falls; edge *n* after release is the
+  *n*-th core edge after it rises. The domain's ``reset_n`` falls after edge 2
+  of a reset and rises after edge 4 after release (see "Clocks and resets").
+* A solve runs from its ``frame_start`` to the moment its last prediction beat
+  enters the prediction buffer (see "Solves and frames"). A group cycle is one
+  of the 225 cycles of a group, in which the weights macro is read.
+* A table command is a write to ``TABLE_CMD``, from the setup phase of its APB
+  transfer to the end of that transfer.
+* The core is idle in a cycle when ``rst_core_n`` is high, no solve runs and
+  the last output beat of every solve has left its port, no table command is
+  in progress or ended in the last 16 core cycles, and the ingest has taken no
+  statistics beat in the last 32 core cycles.
+
+Clock gates: the five gates are ``u_spread_array.quad_slice[q].u_clock_gate``
+for lanes ``4q`` to ``4q + 3`` (``q`` from 0 to 2), and
+``u_window_loader.u_loader_gate`` and ``u_window_loader.u_window_gate``. A gate
+runs at a core edge when its gated clock rises at that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Rule
+     - Behaviour
+   * - G1
+     - Stopped while idle: no gate runs at a core edge at which the core has
+       been idle in that cycle and the two before it, once edge 5 after
+       release has passed. The gate enables fall one edge after the
+       sequencer returns to idle, and the gates close at the next edge.
+   * - G2
+     - Running in reset: every gate runs at every core edge from edge 3 of a
+       core reset until ``rst_core_n`` rises, and on through edge 4 after
+       release, so that the gated registers see the reset.
+   * - G3
+     - Lanes outside the panel: outside a reset (from edge 5 after release),
+       the gate of lanes ``4q`` to ``4q + 3`` never runs while the panel width
+       ``W`` is at most ``4q``.
+   * - G4
+     - Running in groups: at every group cycle the loader and window gates
+       run, and so does the gate of every group of lanes with ``4q < W``.
+       Between these bounds (the priming row, a wait at a group boundary, the
+       drain) a gate may run.
+   * - G5
+     - Scan: while ``scan_en`` is high every gate runs, whatever its enable.
+
+Memories: the 13 macros of "Memories". A macro is enabled at a core edge when
+its ``ce_in`` is high at that edge; it is written when ``we_in`` is high too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Rule
+     - Behaviour
+   * - M1
+     - Reset: no macro is enabled from edge 4 of a core reset until
+       ``rst_core_n`` rises. The first three edges may finish an access that
+       was under way.
+   * - M2
+     - Idle: no macro is enabled while the core is idle.
+   * - M3
+     - Owners: a gains, codes or weights macro is enabled only while a solve
+       runs or a table command is in progress. A targets macro is enabled only
+       while a solve runs or within 32 core cycles of the ingest taking a
+       statistics beat, which it merges by one read and one write of its word.
+   * - M4
+     - Table command: a table command that ends without an error, while no
+       solve runs, enables the macro that ``TABLE_ADDR`` names in exactly one
+       cycle, with ``we_in`` high for a write (``TABLE_CMD`` = 1) and low for a
+       read (2), and enables no other macro. A refused command enables none.
+   * - M5
+     - Weights: the weights macro is read once in every group cycle and in no
+       other cycle of a solve, so a solve reads it
+       ``(ITERATIONS + 1) * H * ceil(W / LANES) * 225`` times. The priming row
+       reads no weights.
+
 Floorplan
 ---------
 

@@ -43,11 +43,16 @@ input_ns = [0.0, 0.56]
 output_ns = [0.0, 0.56]
 
 # Memories
+# The kit's macros, simulated by the project's models of the specification's
+# single-port memory, which also report each macro's enable, write enable and
+# address to the bench's memory-enable monitor (tb/ldc_macro_models.sv)
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/ldc_macro_models.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/ldc_macro_models.sv"]
 
 # Scan
 [[inserted]]

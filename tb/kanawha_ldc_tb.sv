@@ -156,6 +156,7 @@ module kanawha_ldc_tb;
   endfunction
 
   function automatic void finish_bench();
+    report_memory_enables();
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d failures", test_name, failures);
     $finish;
@@ -251,6 +252,7 @@ module kanawha_ldc_tb;
     int pred_seen = 0;
     longint last_drive_cycle = 0;
     real last_pred_ns = 0.0;
+    longint weight_reads = 0;
   endclass
 
   LdcModel model = new;
@@ -274,6 +276,8 @@ module kanawha_ldc_tb;
     record = new;
     record.name = frame.name;
     record.width = config_width(applied_config);
+    record.weight_reads = longint'(config_iterations(applied_config) + 1) * config_height(applied_config)
+                        * ((config_width(applied_config) + LANES - 1) / LANES) * 225;
     record.drive = model.drive_beats;
     record.pred = model.pred_beats;
     solves.push_back(record);
@@ -446,6 +450,213 @@ module kanawha_ldc_tb;
   always @(posedge clk_apb) begin
     if (checks_on && !rst_apb_n && apb_pready) fail("apb_pready is high while rst_apb_n is low");
   end
+
+  // Memory enables: rules M1 to M5 of the specification's "Power behaviour"
+  // Each macro model (tb/ldc_macro_models.sv) stores its pins at every clk_core
+  // edge in ldc_macro_probe_pkg; this monitor reads them at the falling edge
+  // that follows and judges them against the rules, with the core's state taken
+  // from the ports alone: the reset ports, the statistics beats accepted, the
+  // APB table commands and the beats that the scoreboard still expects.
+  //   M1 reset: from edge 4 of a core reset until rst_core_n rises, no macro
+  //     is enabled.
+  //   M2 idle: no macro is enabled while no solve is expected (the scoreboard
+  //     expects no beat), no table command is in its transfer or in the
+  //     TABLE_TAIL_CYCLES after it, and no statistics beat was accepted in the
+  //     last INGEST_CYCLES.
+  //   M3 owners: a gains, codes or weights macro is enabled only while a solve
+  //     is expected or a table command is open; a targets macro only while a
+  //     solve is expected or within INGEST_CYCLES of an accepted beat.
+  //   M4 table command: one that completes without error while no solve is
+  //     expected enables the macro that TABLE_ADDR names in exactly one cycle,
+  //     writing for a write and reading for a read, and no other macro; one
+  //     refused with an error enables none. Commands that a reset meets are
+  //     counted and not judged.
+  //   M5 weights: since the last core reset, the weights macro is enabled while
+  //     solves are expected in exactly 225 cycles of each group of each pass
+  //     (a table command is refused while a solve runs).
+  localparam int INGEST_CYCLES = 32;
+  localparam int TABLE_TAIL_CYCLES = 16;
+  localparam int RESET_QUIET_EDGE = 4;
+  localparam int WEIGHTS = ldc_macro_probe_pkg::MACROS - 1;
+
+  int core_reset_edges = 0;
+  // The idle and solve states that the rules use, also read by the clock-gate
+  // check (scripts/clock_gate_sim.py), which the sign-off bench can't be
+  bit core_quiet = 1'b0;
+  bit core_solving = 1'b0;
+  bit probes_checked = 1'b0;
+  longint enabled_cycles [ldc_macro_probe_pkg::MACROS];
+  longint write_cycles [ldc_macro_probe_pkg::MACROS];
+  longint quiet_cycles = 0;
+  longint reset_quiet_cycles = 0;
+  longint weight_solve_cycles = 0;
+  int weight_counts_compared = 0;
+  bit solves_were_done = 1'b1;
+
+  // Table commands as the APB port shows them
+  logic [31:0] table_address_written = '0;
+  bit table_open = 1'b0;
+  bit table_open_core = 1'b0;
+  longint table_closed_cycle = -1000;
+  bit table_completed_ok = 1'b0;
+  bit table_interrupted = 1'b0;
+  logic [31:0] table_command = '0;
+  logic [31:0] table_command_address = '0;
+  int table_enables [ldc_macro_probe_pkg::MACROS];
+  int table_writes [ldc_macro_probe_pkg::MACROS];
+  bit table_solve_seen = 1'b0;
+  bit table_pending_judgement = 1'b0;
+  int table_commands_compared = 0;
+  int table_commands_not_compared = 0;
+
+  // Sampled at the falling edge, half a cycle before the edge that ends a transfer
+  always @(negedge clk_apb) begin
+    if (apb_psel && apb_penable && apb_pready && apb_pwrite && !apb_pslverr && apb_paddr == ADDR_TABLE_ADDR)
+      table_address_written = apb_pwdata;
+    if (apb_psel && apb_pwrite && apb_paddr == ADDR_TABLE_CMD && !table_open) begin
+      table_open = 1'b1;
+      table_completed_ok = 1'b0;
+      table_interrupted = 1'b0;
+      table_command = apb_pwdata;
+      table_command_address = table_address_written;
+    end
+    if (table_open && apb_psel && apb_penable && apb_pready) begin
+      table_completed_ok = !apb_pslverr;
+      table_open = 1'b0;
+    end else if (table_open && !apb_psel) begin
+      table_open = 1'b0;
+    end
+    if (table_open && (!rst_apb_n || !rst_core_n)) table_interrupted = 1'b1;
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) core_reset_edges <= core_reset_edges + 1;
+    else core_reset_edges <= 0;
+  end
+
+  function automatic string core_state_name(bit in_reset, bit solving, bit table_window, bit ingesting);
+    if (in_reset) return "reset";
+    if (solving) return "solve expected";
+    if (table_window) return "table command";
+    if (ingesting) return "statistics ingest";
+    return "idle";
+  endfunction
+
+  function automatic int table_macro(logic [31:0] address);
+    if (address[12]) return WEIGHTS;
+    return 3 + int'(address[9:8]);
+  endfunction
+
+  always @(negedge clk_core) begin
+    bit in_reset;
+    bit solving;
+    bit table_window;
+    bit ingesting;
+    bit quiet;
+    longint expected;
+    string state;
+    if (checks_on) begin
+      // Every macro has exactly one model, and each has seen a clock edge
+      if (!probes_checked && core_cycle > 2) begin
+        probes_checked = 1'b1;
+        for (int m = 0; m < ldc_macro_probe_pkg::MACROS; m++) begin
+          if (ldc_macro_probe_pkg::instances[m] != 1 || !ldc_macro_probe_pkg::edge_seen[m])
+            fail($sformatf("macro probe: %s has %0d models and %0s a clock edge; the memory rules can't be judged",
+                           ldc_macro_probe_pkg::MACRO_NAME[m], ldc_macro_probe_pkg::instances[m],
+                           choose(ldc_macro_probe_pkg::edge_seen[m], "has seen", "has not seen")));
+        end
+      end
+      in_reset = !rst_core_n && core_reset_edges >= RESET_QUIET_EDGE;
+      solving = !outputs_done();
+      if (table_open) table_open_core = 1'b1;
+      else if (table_open_core) begin
+        table_open_core = 1'b0;
+        table_closed_cycle = core_cycle;
+        table_pending_judgement = 1'b1;
+      end
+      table_window = table_open_core || (core_cycle - table_closed_cycle <= TABLE_TAIL_CYCLES);
+      ingesting = (core_cycle - last_stats_cycle <= INGEST_CYCLES) && stats_accepted > 0;
+      quiet = rst_core_n && !solving && !table_window && !ingesting;
+      state = core_state_name(!rst_core_n, solving, table_window, ingesting);
+      core_quiet = quiet;
+      core_solving = solving;
+      if (in_reset) reset_quiet_cycles++;
+      if (quiet) quiet_cycles++;
+      if (table_window && solving) table_solve_seen = 1'b1;
+      if (table_window && !rst_core_n) table_interrupted = 1'b1;
+
+      for (int m = 0; m < ldc_macro_probe_pkg::MACROS; m++) begin
+        if (ldc_macro_probe_pkg::enable[m]) begin
+          enabled_cycles[m]++;
+          if (ldc_macro_probe_pkg::write[m]) write_cycles[m]++;
+          if (table_window) begin
+            table_enables[m]++;
+            if (ldc_macro_probe_pkg::write[m]) table_writes[m]++;
+          end
+          if (in_reset)
+            fail($sformatf("memory enable M1: %s is enabled at core cycle %0d, %0d edges into a core reset",
+                           ldc_macro_probe_pkg::MACRO_NAME[m], core_cycle, core_reset_edges));
+          else if (!rst_core_n)
+            ;  // the first edges of a reset may finish an access
+          else if (quiet)
+            fail($sformatf("memory enable M2: %s is enabled at core cycle %0d while the core is idle",
+                           ldc_macro_probe_pkg::MACRO_NAME[m], core_cycle));
+          else if (m >= 3 && !solving && !table_window)
+            fail($sformatf("memory enable M3: %s is enabled at core cycle %0d with no solve or table command (core state: %s)",
+                           ldc_macro_probe_pkg::MACRO_NAME[m], core_cycle, state));
+          else if (m < 3 && !solving && !ingesting)
+            fail($sformatf("memory enable M3: %s is enabled at core cycle %0d with no solve or statistics beat (core state: %s)",
+                           ldc_macro_probe_pkg::MACRO_NAME[m], core_cycle, state));
+          if (m == WEIGHTS && solving) weight_solve_cycles++;
+        end
+      end
+
+      // A table command, once its window has closed
+      if (table_pending_judgement && !table_window) begin
+        table_pending_judgement = 1'b0;
+        if (!table_interrupted && !table_solve_seen && !solving) begin
+          int target;
+          table_commands_compared++;
+          // A refused command (an error response) enables no macro
+          target = table_completed_ok ? table_macro(table_command_address) : -1;
+          for (int m = 0; m < ldc_macro_probe_pkg::MACROS; m++) begin
+            if (table_enables[m] != ((m == target) ? 1 : 0) || table_writes[m] != ((m == target && table_command == 32'd1) ? 1 : 0))
+              fail($sformatf("memory enable M4: table command %0d at TABLE_ADDR %05h enabled %s in %0d cycles (%0d writes) up to core cycle %0d; expected %0d (%0d)",
+                             table_command, table_command_address, ldc_macro_probe_pkg::MACRO_NAME[m], table_enables[m], table_writes[m], core_cycle,
+                             (m == target) ? 1 : 0, (m == target && table_command == 32'd1) ? 1 : 0));
+          end
+        end else begin
+          table_commands_not_compared++;
+        end
+        foreach (table_enables[m]) begin
+          table_enables[m] = 0;
+          table_writes[m] = 0;
+        end
+        table_solve_seen = 1'b0;
+      end
+
+      // The weights count, each time every expected beat has been seen
+      if (!rst_core_n) begin
+        weight_solve_cycles = 0;
+      end else if (!solving && !solves_were_done) begin
+        expected = 0;
+        foreach (solves[i]) expected += solves[i].weight_reads;
+        weight_counts_compared++;
+        if (weight_solve_cycles != expected)
+          fail($sformatf("memory enable M5: u_weights is enabled in %0d solve cycles since the last core reset, expected %0d (225 a group) at core cycle %0d",
+                         weight_solve_cycles, expected, core_cycle));
+      end
+      solves_were_done = !solving;
+    end
+  end
+
+  function automatic void report_memory_enables();
+    note($sformatf("memory enables: %0d idle and %0d reset cycles judged, %0d table commands compared (%0d not, around a reset or a solve), %0d weights counts compared",
+                   quiet_cycles, reset_quiet_cycles, table_commands_compared, table_commands_not_compared, weight_counts_compared));
+    for (int m = 0; m < ldc_macro_probe_pkg::MACROS; m++)
+      note($sformatf("memory enables: %-18s enabled in %0d cycles, %0d of them writes", ldc_macro_probe_pkg::MACRO_NAME[m], enabled_cycles[m], write_cycles[m]));
+    if (quiet_cycles == 0) fail("memory enables: no idle cycle was judged");
+  endfunction
 
   // Resets
   longint stats_accepted_at_reset = 0;
