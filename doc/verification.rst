@@ -268,6 +268,200 @@ Design review coverage
    * - R18 (committed set re-sent)
      - ``reset_alone``, ``reset_sweep``
 
+Power behaviour
+---------------
+
+The specification's "Power behaviour" gives rules for the five clock gates
+(G1 to G5) and the 13 memories (M1 to M5). Two monitors judge them, because
+the sign-off command limits what its bench may see:
+
+* Its ``design`` check refuses a bench that names anything inside the design.
+  A trial bench that read ``dut.u_weight_table.memory_enable`` failed it
+  (``bench/inside``), so the bench reads no internal pin.
+* Its gate-level runs flatten the netlist and give every internal net a new
+  name, so no name of a gated clock would resolve there.
+* It simulates each macro with the model that its ``[[macro]]`` entry names,
+  in every run: RTL, both netlists and the mutants. The macros' pins are
+  therefore the one place inside the design that the bench can observe in
+  all of them.
+
+Memory enables (main bench)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/ldc_macro_models.sv`` models ``fakeram_256x128`` and ``fakeram_256x64``
+as the specification's single-port memory. It writes ``wd_in`` when
+``we_in`` is high, returns the old word, makes the read data unknown while
+``ce_in`` is low, and makes every word unknown on an unknown address or write
+enable with ``ce_in`` high. At every clock edge each model stores its
+``ce_in``, ``we_in`` and address in ``ldc_macro_probe_pkg``, under the index
+of the macro that its hierarchical name contains (``u_targets_bank0`` to
+``u_weights``). That name survives in the RTL and in both netlists. A model
+whose name matches no macro stops the run with ``$error``. The bench fails
+the run if any macro has no model or one sees no clock edge ("macro probe").
+
+The monitor in ``tb/kanawha_ldc_tb.sv`` reads the package at each falling
+clk_core edge. It takes the core's state from the ports alone. A solve is
+expected from the moment a test queues a frame that it expects solved until
+the scoreboard has taken every beat of every expected solve, a span that
+contains the solve. A table command is open from the setup phase of an APB
+write to ``TABLE_CMD`` until 16 core cycles after the transfer ends. The
+ingest is active within 32 core cycles of a statistics beat's transfer at
+the port. Against that state it judges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Rule
+     - As the bench judges it
+   * - M1
+     - From edge 4 of a core reset until ``rst_core_n`` rises, no ``ce_in`` is
+       high.
+   * - M2
+     - While ``rst_core_n`` is high, no solve is expected, no table command
+       is open and the ingest is not active, no ``ce_in`` is high.
+   * - M3
+     - A gains, codes or weights macro is enabled only while a solve is
+       expected or a table command is open. A targets macro is enabled only
+       while a solve is expected or the ingest is active.
+   * - M4
+     - A table command that no reset meets, and no expected solve overlaps,
+       enables the macro that the last ``TABLE_ADDR`` written names in
+       exactly one cycle, with ``we_in`` as the command asks, and no other
+       macro. With an error response it enables none.
+   * - M5
+     - Since the last core reset, the weights macro is enabled while solves
+       are expected in exactly ``(ITERATIONS + 1) * H * ceil(W / LANES) *
+       225`` cycles for each solve that the scoreboard has taken. This is
+       compared each time the scoreboard has taken every beat.
+
+A breach fails the run with ``BENCH FAIL``, the rule, the macro, the core
+cycle and the core state (reset, solve expected, table command, statistics
+ingest or idle). At the end of each run the bench prints the idle and reset
+cycles judged, the table commands and weights counts compared or left out,
+and the enabled and write cycles of each macro. A run that judged no idle
+cycle fails.
+
+Limits of the monitor, as written:
+
+* The bench treats the whole expected span as a solve, so M3 does not see a
+  gains, codes or weights access made while a frame is still arriving.
+* M3 takes a beat's transfer at the port for the moment that the ingest takes
+  it from the FIFO. The two differ while the ingest waits for
+  ``frame_release`` with beats in the FIFO. That happens while a solve is
+  expected, except after a commit that discards a frame with beats behind it,
+  which no run does. A future test that does so could fail M3 on a correct
+  design.
+* M4 leaves out commands that a reset meets (``reset_table`` has them) and
+  commands during a solve, which the core refuses.
+* Only the weights macro has a count (M5). The targets, gains and codes
+  macros are held to M1 to M3 alone.
+
+Clock gates (own check)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-gate`` runs ``scripts/clock_gate_sim.py``. It builds the same
+bench in Verilator with the macro models, the kit's model of the clock-gate
+cell, and ``tests/clock_gating/clock_gate_monitor.sv``. The script binds that
+monitor into the bench top and connects it to the ``GCLK`` pin of each gate
+cell (``u_spread_array.quad_slice[q].u_clock_gate.u_cell``,
+``u_window_loader.u_loader_gate.u_cell``,
+``u_window_loader.u_window_gate.u_cell``) by hierarchical name. It then runs
+all 12 runs of ``design.json``. The monitor takes the bench's idle and
+solve states (``core_quiet``, ``core_solving``), the reset port, the applied
+and committed panel widths and the weights macro's enable. One picosecond
+after each falling clk_core edge it judges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Rule
+     - As the check judges it
+   * - G1
+     - No gate runs at an edge at which the bench has found the core idle in
+       that cycle and the two before it, from edge 5 after release.
+   * - G2
+     - Every gate runs at every edge from edge 3 of a core reset while
+       ``rst_core_n`` is low.
+   * - G3
+     - From edge 5 after release, the gate of lanes ``4q`` to ``4q + 3``
+       never runs while both the applied and the committed panel width are at
+       most ``4q``.
+   * - G4
+     - At every edge at which the weights macro is enabled while a solve is
+       expected, the loader and window gates run, and so does each group of
+       lanes with ``4q`` below the applied width.
+
+G5 (scan) is not judged: every run holds ``scan_en`` at 0. A run passes when
+the bench prints ``BENCH PASS``, with its memory rules, and the monitor
+prints ``clock_gate: PASS``. The monitor prints each gate's running and
+stopped cycles and the edges judged under each rule. ``make test`` runs the
+check on the RTL. ``make clock-gate-netlist``, which ``make own-checks`` runs
+after sign-off, repeats three runs on the final netlist, with cell models
+written from the kit's Liberty as the scan-shift simulation writes them and
+the gate cells found by their instance names. The sign-off command does not
+count this check, so mutants 7 and 17 still survive in its mutant run (see
+below).
+
+Evidence
+~~~~~~~~
+
+``make test-power-rules`` runs ``scripts/power_rule_cases.py``. For each case
+in ``tests/cases/power_rules/patches.json`` it simulates a copy of one RTL
+file under ``build/`` with one line changed, and passes only if the run
+fails with that rule's line. ``make test`` runs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Rule
+     - Patch
+     - Failing line (run ``power_rules_01``)
+   * - G1
+     - Test enable of lanes 8 to 11 tied to 1 (as mutant 17)
+     - ``MISS G1: u_spread_array.quad_slice[2].u_clock_gate runs at core cycle
+       51, 5 edges into an idle stretch``
+   * - G2
+     - ``reset_n`` instead of ``!reset_n`` in the enable of lanes 8 to 11 (as
+       mutant 7)
+     - ``MISS G2: u_spread_array.quad_slice[2].u_clock_gate is stopped at core
+       cycle 4, 3 edges into a core reset``
+   * - G3
+     - The sequencer enables every group of lanes, whatever the width
+     - ``MISS G3: u_spread_array.quad_slice[1].u_clock_gate runs at core cycle
+       34480 with panel widths 4 (applied) and 4 (committed)``
+   * - G4
+     - A group of lanes is enabled only if ``W > 4q + 4``
+     - ``MISS G4: u_spread_array.quad_slice[0].u_clock_gate is stopped at core
+       cycle 58537 while the weights macro is read for a group``
+   * - M1
+     - The weights macro's ``ce_in`` tied to 1
+     - ``memory enable M1: u_weights is enabled at core cycle 5, 4 edges into
+       a core reset``
+   * - M2
+     - The weight table's enable register set to 1 out of reset
+     - ``memory enable M2: u_weights is enabled at core cycle 50 while the core
+       is idle``
+   * - M3
+     - The gains macros also enabled by ``frame_complete``
+     - ``memory enable M3: u_gains_bank0 is enabled at core cycle 785 with no
+       solve or table command (core state: statistics ingest)``
+   * - M4
+     - The weight table writes on every table command
+     - ``memory enable M4: table command 2 at TABLE_ADDR 01000 enabled
+       u_weights in 1 cycles (1 writes) up to core cycle 4368; expected 1
+       (0)``
+   * - M5
+     - The sequencer also reads weights in the priming row
+     - ``memory enable M5: u_weights is enabled in 915 solve cycles since the
+       last core reset, expected 900 (225 a group) at core cycle 35409``
+
+In the sign-off command's mutant run, M1 catches mutant 14 in ``apb``:
+``memory enable M1: u_weights is enabled at core cycle 5, 4 edges into a core
+reset``.
+
 Running the bench
 -----------------
 
@@ -281,14 +475,14 @@ Verilator (``--binary --timing``) and runs the 12 entries:
 
 The logs land in ``build/signoff/bench/bench``, one for each run, with a
 ``.cmd`` file beside each log that repeats that run. To debug one test
-directly, build with the models of the kit cells and macros that the sign-off
-run writes, and pass the test's plusargs:
+directly, build with the models of the kit cells that the sign-off run writes
+and the project's macro models, and pass the test's plusargs:
 
 .. code-block:: sh
 
    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
      -j 4 --top-module kanawha_ldc_tb -Mdir build/verif/obj \
-     build/signoff/bench/bench/models.sv \
+     tb/ldc_macro_models.sv build/signoff/bench/bench/models.sv \
      $(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
    build/verif/obj/Vkanawha_ldc_tb +test=stalls +seed=1
 

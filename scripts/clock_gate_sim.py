@@ -5,7 +5,8 @@ The sign-off bench may not name anything inside the design, and the sign-off
 command's gate-level runs rename every internal net, so the clock-gate rules of
 doc/specification.rst ("Power behaviour") are judged here instead. This check
 builds the bench of design.json in Verilator with the project's macro models,
-the kit's clock-gate cell and tests/clock_gating/clock_gate_monitor.sv, which
+models of the kit cells written from the kit's Liberty, and
+tests/clock_gating/clock_gate_monitor.sv, which
 it binds into the bench top and connects to the GCLK pin of each gate cell by
 hierarchical name: in the RTL, or in a netlist given with --netlist. It runs
 the bench's runs (all, or those given with --run) and fails unless each one
@@ -34,8 +35,6 @@ GATES = (
     "u_window_loader.u_loader_gate.u_cell",
     "u_window_loader.u_window_gate.u_cell",
 )
-KIT_LIBRARIES = ("SEQ_RVT_TT_220101", "SIMPLE_RVT_TT_201020", "AO_RVT_TT_201020", "OA_RVT_TT_201020",
-                 "INVBUF_RVT_TT_201020")
 BUILD_LIMIT = 1800
 RUN_LIMIT = 900
 
@@ -53,42 +52,31 @@ def run_name(plusargs):
     return re.sub(r"[^A-Za-z0-9=,_.]+", "", plusargs.replace(" ", ",").replace("+", ""))
 
 
-def kit_cell_models(work, netlist):
-    """The kit's cell models; for a netlist, also copies renamed to its other threshold flavours"""
-    folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "verilog", "stdcell")
-    paths = [os.path.join(folder, f"asap7sc7p5t_{library}.v") for library in KIT_LIBRARIES]
-    for path in paths:
-        if not os.path.isfile(path):
-            fail(f"{path} not found")
-    if not netlist:
-        return paths[:1]
-    with open(netlist) as source:
-        used = set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", source.read(), re.M))
-    copies = list(paths)
-    defined = set()
-    for path in paths:
-        with open(path) as source:
-            defined.update(re.findall(r"^\s*module\s+(\w+)", source.read(), re.M))
-    for flavour in ("L", "SL"):
-        for path in paths:
+def kit_cell_models(work, sources, netlist):
+    """Models of the kit cells that the RTL or the netlist instantiates, as the
+    scan-shift simulation writes them: each cell's function from the kit's
+    Liberty, and a latch-and-gate model of the clock-gate cells. The kit's own
+    Verilog models are not used: Verilator does not run their sequential
+    primitives as the Liberty states (the reset synchronizer cells released two
+    edges early in a trial)."""
+    sys.path.insert(0, os.path.join(ROOT, "scripts"))
+    import scan_shift_sim
+    if netlist:
+        _, cells = scan_shift_sim.read_netlist(netlist, "kanawha_ldc")
+        for gate in GATES:
+            if not cells.get(gate, "").startswith("ICG"):
+                fail(f"{netlist} has no clock-gate cell {gate}")
+        cell_types = set(cells.values())
+    else:
+        cell_types = set()
+        for path in sources:
             with open(path) as source:
-                text = source.read()
-            renamed = re.sub(r"\b(\w+_ASAP7_75t)_R\b", rf"\1_{flavour}", text)
-            copy = os.path.join(work, f"{os.path.basename(path)[:-2]}_{flavour}.v")
-            with open(copy, "w") as target:
-                target.write(renamed)
-            copies.append(copy)
-            defined.update(re.findall(r"^\s*module\s+(\w+)", renamed, re.M))
-    # Cells with no function (fill, decap, tap) have no model: empty modules
-    missing = sorted(cell for cell in used if cell not in defined)
-    physical = [cell for cell in missing if re.match(r"(DECAP|FILLER|TAPCELL)", cell)]
-    if len(physical) != len(missing):
-        fail(f"no model of {', '.join(cell for cell in missing if cell not in physical)}")
-    empty = os.path.join(work, "physical_cells.v")
-    with open(empty, "w") as target:
-        target.write("".join(f"module {cell}; endmodule\n" for cell in physical))
-    copies.append(empty)
-    return copies
+                cell_types |= set(re.findall(r"\b(\w+_ASAP7_75t_[A-Z]+)\s", source.read()))
+        if not any(cell.startswith("ICG") for cell in cell_types):
+            fail("the RTL instantiates no clock-gate cell")
+    models = scan_shift_sim.write_models(work, cell_types)
+    # The project's macro models stand for the macros, not the black boxes
+    return [path for path in models if os.path.basename(path) != "macros.v"]
 
 
 def write_probes(work, netlist):
@@ -187,7 +175,7 @@ def main():
     say(f"design: {'netlist ' + arguments.netlist if arguments.netlist else 'RTL'}; {len(runs)} runs")
 
     # Build: packages first, then models, design, bench and monitor
-    models = kit_cell_models(work, arguments.netlist)
+    models = kit_cell_models(work, sources, arguments.netlist)
     probes = write_probes(work, arguments.netlist)
     packages = [path for path in bench if path.endswith("_pkg.sv")]
     others = [path for path in bench if path not in packages]

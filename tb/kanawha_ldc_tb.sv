@@ -480,6 +480,7 @@ module kanawha_ldc_tb;
   localparam int WEIGHTS = ldc_macro_probe_pkg::MACROS - 1;
 
   int core_reset_edges = 0;
+  int core_release_edges = 0;
   // The idle and solve states that the rules use, also read by the clock-gate
   // check (scripts/clock_gate_sim.py), which the sign-off bench can't be
   bit core_quiet = 1'b0;
@@ -529,9 +530,15 @@ module kanawha_ldc_tb;
     if (table_open && (!rst_apb_n || !rst_core_n)) table_interrupted = 1'b1;
   end
 
+  // Edges since rst_core_n fell (while it is low) or rose (while it is high)
   always @(posedge clk_core) begin
-    if (!rst_core_n) core_reset_edges <= core_reset_edges + 1;
-    else core_reset_edges <= 0;
+    if (!rst_core_n) begin
+      core_reset_edges <= core_reset_edges + 1;
+      core_release_edges <= 0;
+    end else begin
+      core_reset_edges <= 0;
+      core_release_edges <= core_release_edges + 1;
+    end
   end
 
   function automatic string core_state_name(bit in_reset, bit solving, bit table_window, bit ingesting);
@@ -554,7 +561,6 @@ module kanawha_ldc_tb;
     bit ingesting;
     bit quiet;
     longint expected;
-    string state;
     if (checks_on) begin
       // Every macro has exactly one model, and each has seen a clock edge
       if (!probes_checked && core_cycle > 2) begin
@@ -577,7 +583,6 @@ module kanawha_ldc_tb;
       table_window = table_open_core || (core_cycle - table_closed_cycle <= TABLE_TAIL_CYCLES);
       ingesting = (core_cycle - last_stats_cycle <= INGEST_CYCLES) && stats_accepted > 0;
       quiet = rst_core_n && !solving && !table_window && !ingesting;
-      state = core_state_name(!rst_core_n, solving, table_window, ingesting);
       core_quiet = quiet;
       core_solving = solving;
       if (in_reset) reset_quiet_cycles++;
@@ -603,10 +608,10 @@ module kanawha_ldc_tb;
                            ldc_macro_probe_pkg::MACRO_NAME[m], core_cycle));
           else if (m >= 3 && !solving && !table_window)
             fail($sformatf("memory enable M3: %s is enabled at core cycle %0d with no solve or table command (core state: %s)",
-                           ldc_macro_probe_pkg::MACRO_NAME[m], core_cycle, state));
+                           ldc_macro_probe_pkg::MACRO_NAME[m], core_cycle, core_state_name(1'b0, solving, table_window, ingesting)));
           else if (m < 3 && !solving && !ingesting)
             fail($sformatf("memory enable M3: %s is enabled at core cycle %0d with no solve or statistics beat (core state: %s)",
-                           ldc_macro_probe_pkg::MACRO_NAME[m], core_cycle, state));
+                           ldc_macro_probe_pkg::MACRO_NAME[m], core_cycle, core_state_name(1'b0, solving, table_window, ingesting)));
           if (m == WEIGHTS && solving) weight_solve_cycles++;
         end
       end

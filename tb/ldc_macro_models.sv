@@ -81,8 +81,11 @@ module ldc_macro_model #(
     if (probe_index >= 0) begin
       ldc_macro_probe_pkg::edge_seen[probe_index] = 1'b1;
       ldc_macro_probe_pkg::enable[probe_index] = (ce_in === 1'b1);
-      ldc_macro_probe_pkg::write[probe_index] = (we_in === 1'b1);
-      ldc_macro_probe_pkg::address[probe_index] = int'(addr_in);
+      // The write enable and address mean something only in an enabled cycle
+      if (ce_in === 1'b1) begin
+        ldc_macro_probe_pkg::write[probe_index] = (we_in === 1'b1);
+        ldc_macro_probe_pkg::address[probe_index] = int'(addr_in);
+      end
     end
     if (ce_in) begin
       if (corrupt_mem_on_X_p && ((^we_in === 1'bx) || (^addr_in === 1'bx))) begin

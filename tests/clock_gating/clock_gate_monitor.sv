@@ -36,7 +36,6 @@ module ldc_clock_gate_monitor;
   longint quad_off_checked [GATES];
   longint pass_checked [GATES];
   longint quiet_edges = 0;
-  longint released_edges = 0;
   int misses = 0;
   bit checked = 1'b0;
 
@@ -60,12 +59,11 @@ module ldc_clock_gate_monitor;
     if (kanawha_ldc_tb.checks_on) begin
       checked = 1'b1;
       quiet_edges = kanawha_ldc_tb.core_quiet ? quiet_edges + 1 : 0;
-      released_edges = kanawha_ldc_tb.rst_core_n ? released_edges + 1 : 0;
       for (int g = 0; g < GATES; g++) begin
         if (rose[g]) running[g]++;
         else stopped[g]++;
         // Idle: stopped
-        if (quiet_edges >= IDLE_STOP_EDGE && released_edges >= RELEASE_STOP_EDGE) begin
+        if (quiet_edges >= IDLE_STOP_EDGE && kanawha_ldc_tb.core_release_edges >= RELEASE_STOP_EDGE) begin
           idle_checked[g]++;
           if (rose[g])
             miss($sformatf("G1: %s runs at core cycle %0d, %0d edges into an idle stretch",
@@ -79,7 +77,7 @@ module ldc_clock_gate_monitor;
                            GATE_NAME[g], kanawha_ldc_tb.core_cycle, kanawha_ldc_tb.core_reset_edges));
         end
         // A group of four lanes with no column in the panel: stopped
-        if (g < QUADS && released_edges >= RELEASE_STOP_EDGE
+        if (g < QUADS && kanawha_ldc_tb.core_release_edges >= RELEASE_STOP_EDGE
             && panel_width(kanawha_ldc_tb.applied_config) <= 4 * g
             && panel_width(kanawha_ldc_tb.committed_config) <= 4 * g) begin
           quad_off_checked[g]++;
