@@ -58,7 +58,9 @@ margin or throughput.
      - Clock-gate enables include the synchronized reset, and every solve
        begins with a priming kernel row.
      - Gate-level runs of every test from random and all-ones starts; the
-       four-state reset simulation
+       four-state reset simulation; the clock-gate check, whose rule G2
+       requires every gate to run from edge 3 of a core reset
+       (``runs/power_rules_01.rst``)
    * - R6
      - S
      - The last group of a pass was written back after the code sets had

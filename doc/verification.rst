@@ -442,7 +442,7 @@ fails with that rule's line. ``make test`` runs it.
        a core reset``
    * - M2
      - The weight table's enable register set to 1 out of reset
-     - ``memory enable M2: u_weights is enabled at core cycle 50 while the core
+     - ``memory enable M2: u_weights is enabled at core cycle 52 while the core
        is idle``
    * - M3
      - The gains macros also enabled by ``frame_complete``
@@ -505,10 +505,11 @@ Mutants and coverage
      - Survivors or misses
      - Run
    * - Mutants over all modules
-     - 25 of 30
      - 26 of 30
-     - 7, 14, 17, 25, 28
-     - ``--only design,bench,mutants`` on commit 056ec9a
+     - 26 of 30
+     - 7, 17, 25, 28
+     - Sign-off run of ``runs/signoff_05.rst``; 25 of 30 (7, 14, 17, 25, 28)
+       before the memory monitor, in ``runs/signoff_04.rst``
    * - Mutants in control logic
      - 19 of 20
      - 14 of 20
@@ -525,8 +526,13 @@ Mutants and coverage
      - None
      - Sign-off run of ``runs/signoff_02.rst``
 
-The six survivors change nothing that a port can show, under any input. The
-change column gives each mutant exactly as the sign-off command draws it.
+The survivors change nothing that a port can show, under any input. Mutant
+14 survived until the bench judged the memory enables (rule M1 catches it,
+see "Power behaviour"). Mutants 7 and 17 break rules G1 and G2, which the
+clock-gate check catches on the same change (``gate_reset_inverted`` and
+``gate_test_enable_high``), but the sign-off command does not run that check,
+so they still count as survivors. The change column gives each mutant
+exactly as the sign-off command draws it.
 
 .. list-table::
    :header-rows: 1
@@ -543,22 +549,23 @@ change column gives each mutant exactly as the sign-off command draws it.
      - The lanes have no reset and keep nothing from one group to the next.
        The first product of a group loads the accumulator, and the priming
        kernel row refills the operand and product registers before it. Only
-       the power changes.
-     - Survives. No port stimulus exists, and no proof is run (see below)
+       the power changes, and the gated clock, which the sign-off bench may
+       not name.
+     - Survives in the sign-off run. The clock-gate check fails on it (G2 in
+       reset, G1 when idle)
    * - 17
      - The SE pin of the same clock gate is tied to 1 instead of ``scan_en``,
        so the clock of lanes 8 to 11 always runs
      - As for mutant 7
-     - Survives, as mutant 7
+     - Survives in the sign-off run. The clock-gate check fails on it (G1)
    * - 14
      - ``memory_enable`` of the weight table is stuck at 1, so the memory
        reads in every cycle and the word register takes every read
-     - During a pass the memory reads in every cycle anyway. The sequencer
-       takes a table read's word four cycles after the access, one cycle
-       before the next read reaches the register. A weight read between
-       groups reaches the lanes after the group's sums are taken and before
-       the next group's first product.
-     - Survives, as mutant 7
+     - No data port shows it: during a pass the memory reads in every cycle
+       anyway, and a read between groups reaches the lanes after the group's
+       sums are taken and before the next group's first product. The
+       macro's ``ce_in`` shows it.
+     - Caught by the bench's rule M1 in ``apb``
    * - 25
      - ``group_offset`` of the drive update loads ``tag_offset`` in every
        cycle in which ``group_finish`` is low, instead of when it is high
@@ -639,10 +646,12 @@ with 13 of the 15 outputs proved. The two open ones, the code word written
 and the drive data, carry the new codes through the drive update's
 multiplier, which the two copies duplicate.
 
-Mutants 7, 14 and 17 are not proved. Their changes reach the outputs of the
-changed module (the lane sums and the weight broadcast between groups), so the
-two copies differ at that boundary. A proof must hold the lanes with their
-gated clock and the drive update in one unit, which the script does not build.
+Mutants 7 and 17 are not proved, and neither was mutant 14 before the bench
+caught it. Their changes reach the outputs of the changed module (the lane
+sums and the weight broadcast between groups), so the two copies differ at
+that boundary. A proof must hold the lanes with their gated clock and the
+drive update in one unit, which the script does not build. They are not
+equivalent in power, which is what the clock-gate check and rule M1 judge.
 
 The sign-off command replaces a mutant only where its own proof succeeds, so
 the figure above still counts survivors 25 and 28.

@@ -25,3 +25,4 @@ eco_03,2026-12-26,0a2d029,post_route,0.0213,0.000,0.0061,0,0,,,route_04 route.od
 route_05,2026-12-26,90add6f,post_route,0.0367,0.000,0.0099,0,0,7884,55616,make signoff in a clean clone: clock leaves split at 50 um (one leaf) and a same-session ECO round after the post-route full reroute (8 buffers and 10 hold buffers; 38 nets rerouted to 0 markers); extracted SS setup +37.7 ps and FF hold +9.9 ps with no slew miss; 81 minutes to post_route on 8 threads
 signoff_04,2026-12-26,90add6f,signoff,0.0367,0.000,0.0099,0,0,7884,55616,make signoff on route_05: SIGNOFF OPEN with 28 checks passed and only mutants open (25 of 30); slack clocks and electrical pass (TT clock-pin slew 21.5 ps; worst slew 295.9 ps); IR 1.89%/1.80%; own checks pass; recorded in runs/signoff.csv; 1 h 53 min in all
 release_1.0,2026-12-26,5d2ea05,release,0.0367,0.000,0.0099,0,0,7884,55616,clean clone of the release commit: make signoff SIGNOFF OPEN with 29 checks passed (record within bounds of signoff_04) and mutants open; make handoff built and read back every view; signoff run --release SIGNOFF FAIL on mutants alone (25 of 30); 1 h 55 min in all
+power_rules_01,2026-12-26,d042637,function,,,,,,,,power-behaviour checks: memory monitor in the main bench (mutants 26 of 30 with mutant 14 caught by M1; gatesim 24 of 24 on route_05); clock-gate check on the RTL (12 of 12 runs) and on the synthesized (2) and final (3) netlists of route_05; nine patched designs each fail with their rule
