@@ -12,8 +12,9 @@ in ``doc/interface.rst``.
 
 The figures here come from run route_05 (``runs/route_05.rst``) and its
 sign-off run signoff_04 (``runs/signoff_04.rst``) unless a row names another
-run. The block is not signed off yet, and the open item is listed at the
-end.
+run. Sign-off run signoff_05 (``runs/signoff_05.rst``) rebuilt the same
+layout at commit d042637 with the same figures and signed the block off
+(SIGNOFF PASS).
 
 Pins
 ----
@@ -306,6 +307,13 @@ In signoff_04 the worst static drop is 1.89% (13.3 mV) on VDD, at the weight
 table, and 1.80% (12.6 mV) on VSS, at a clock buffer above the codes macros
 (``runs/ir_01.rst`` for the grid's trials).
 
+While the block is idle (``BUSY`` low, no table command, no statistics beat
+for 32 clk_core cycles) no macro is enabled and the five clock gates of the
+lanes, the window and the loader are stopped. The specification's "Power
+behaviour" gives the rules with their cycle offsets, and
+``doc/verification.rst`` the checks that judge them. The idle power itself
+was not measured.
+
 Notch and keep-outs
 -------------------
 
@@ -435,17 +443,7 @@ found no shape on M8, M9, V7, V8 or V9 (``runs/route_05.rst``).
 Open items
 ----------
 
-The block is not signed off. One check still fails on the route_05 layout
-(signoff_04), as listed in ``signoff/pending``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 48 30
-
-   * - Check
-     - Figure
-     - Limit
-   * - Mutants
-     - 25 of 30 caught. The five survivors change nothing that a port can
-       show (``doc/verification.rst``).
-     - 85%
+None. ``signoff/pending`` is empty, and signoff_05 ends in SIGNOFF PASS. The
+macros are abstract views with typical-only Liberty, so the timing of paths
+through them, their power and the IR drop are estimates
+(``doc/signoff.rst``).

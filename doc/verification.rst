@@ -458,7 +458,8 @@ fails with that rule's line. ``make test`` runs it.
      - ``memory enable M5: u_weights is enabled in 915 solve cycles since the
        last core reset, expected 900 (225 a group) at core cycle 35409``
 
-In the sign-off command's mutant run, M1 catches mutant 14 in ``apb``:
+In the sign-off command's mutant run (signoff_05), M1 catches mutant 14 in
+``apb``:
 ``memory enable M1: u_weights is enabled at core cycle 5, 4 edges into a core
 reset``.
 
@@ -486,7 +487,10 @@ and the project's macro models, and pass the test's plusargs:
      $(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
    build/verif/obj/Vkanawha_ldc_tb +test=stalls +seed=1
 
-The runs take about 20 s together, one core each.
+The runs took 24.3 s together, one core each, in signoff_05 (the bench's
+``rtl_simulation_s``). The figure varies with the machine's load: 30.8 s in
+signoff_04, before the memory monitor, and 33.9 to 37.8 s in the trials of
+``runs/power_rules_01.rst``, with other runs beside them.
 
 Mutants and coverage
 --------------------

@@ -10,7 +10,7 @@ kanawha_ldc,exceptions,21
 kanawha_ldc,hold_slack_ns,0.009916
 kanawha_ldc,max_delays_ns,1.122
 kanawha_ldc,period_ns,1.122
-kanawha_ldc,power_mw,97.5636
+kanawha_ldc,power_mw,97.5632
 kanawha_ldc,setup_slack_ns,0.036714
 kanawha_ldc,synth_cells,51585
 kanawha_ldc,timed_endpoints,32184

@@ -9,54 +9,75 @@ at 891 MHz, with about 50,000 cells and 13 SRAM macros.
 
 ![Routed layout of run route_05, cells coloured by unit](runs/route_05.png)
 
-The block is **not signed off**, by one check. `make signoff` in a clean clone
-of main at commit 90add6f (run signoff_04, layout route_05) ends in SIGNOFF
-OPEN: 28 checks pass, among them setup and hold at every corner in both modes,
-clock-pin slew, slew, IR drop, DRC and LVS. The one check that misses is the
-mutant bar: the benches catch 25 of 30 mutants where 26 are needed, and the
-five survivors change nothing that a port can show (`doc/verification.rst`).
-It stands in `signoff/pending`. The project's own checks all pass.
+The block is **signed off**. `make signoff` in a clean clone of main at commit
+d042637 (run signoff_05, layout route_05) ends in SIGNOFF PASS: all 29 checks
+that have something to judge pass, among them setup and hold at every corner
+in both modes, clock-pin slew, slew, IR drop, DRC, LVS, gate-level simulation
+and the mutant bar (26 of 30 caught, 26 needed). `signoff/pending` is empty.
+The project's own checks all pass, the clock-gate check among them. See
+Release 1.1 below.
 
 ## Targets and results
 
-Every figure below comes from run signoff_04 (`runs/signoff_04.rst`), which
-judged the route_05 layout at commit 90add6f, unless the row names another
-run.
+Every figure below comes from run signoff_05 (`runs/signoff_05.rst`), which
+judged the route_05 layout rebuilt at commit d042637, unless the row names
+another run. The layout figures are those of signoff_04 at commit 90add6f
+again, to the last digit.
 
 | Target | Limit | Result | Run | State |
 | --- | --- | --- | --- | --- |
-| Solve time, last statistic to last drive code | 891,000 cycles | 777,660 cycles | signoff_04 (bench `test=workload`) | closed |
-| Synthesized cells | about 50,000 (at most 150,000) | 51,585 (48,213 logic) at 12 lanes | signoff_04 | closed |
-| Outline of the RTL freeze | 59,129 to 59,130 um2 | 59,129.9 um2 (307.584 x 192.240 um) | signoff_04 (`goals`) | closed |
-| Utilization of the L at the floorplan | 52% | 52.2% | signoff_04 (own floorplan check) | closed |
-| Setup, func, SS / TT / FF (extracted, 5% OCV) | 0 ps | +36.7 / +188.0 / +267.2 ps | signoff_04 | closed |
-| Setup, shift, SS | 0 ps | +549.1 ps | signoff_04 | closed |
-| Hold, worst corner | 0 ps | +9.9 ps at FF | signoff_04, runs/eco_03.rst | closed |
-| Clock-pin slew at TT | 60 ps | 21.5 ps | signoff_04, runs/clock_leaf_01.rst | closed |
-| Port registers, spread from the mean | 5% of the period (56.1 ps) | 38.6 ps | signoff_04, runs/port_skew_01.rst | closed |
-| Slew | Liberty's 320 ps | 295.9 ps worst | signoff_04, runs/eco_03.rst | closed |
-| Capacitance | Liberty's limits | met | signoff_04 | closed |
-| Buffer at every port | all | all 263 data, reset and scan ports | signoff_04, runs/port_buffers_01.rst | closed |
-| Scan chains | at most 500 flip-flops, one clock each | 16 chains, 315 to 468; shift simulation 16 of 16 | signoff_04 (own checks) | closed |
+| Solve time, last statistic to last drive code | 891,000 cycles | 777,660 cycles | signoff_05 (bench `test=workload`) | closed |
+| Synthesized cells | about 50,000 (at most 150,000) | 51,585 (48,213 logic) at 12 lanes | signoff_05 | closed |
+| Outline of the RTL freeze | 59,129 to 59,130 um2 | 59,129.9 um2 (307.584 x 192.240 um) | signoff_05 (`goals`) | closed |
+| Utilization of the L at the floorplan | 52% | 52.2% | signoff_05 (own floorplan check) | closed |
+| Setup, func, SS / TT / FF (extracted, 5% OCV) | 0 ps | +36.7 / +188.0 / +267.2 ps | signoff_05 | closed |
+| Setup, shift, SS | 0 ps | +549.1 ps | signoff_05 | closed |
+| Hold, worst corner | 0 ps | +9.9 ps at FF | signoff_05, runs/eco_03.rst | closed |
+| Clock-pin slew at TT | 60 ps | 21.5 ps | signoff_05, runs/clock_leaf_01.rst | closed |
+| Port registers, spread from the mean | 5% of the period (56.1 ps) | 38.6 ps | signoff_05, runs/port_skew_01.rst | closed |
+| Slew | Liberty's 320 ps | 295.9 ps worst | signoff_05, runs/eco_03.rst | closed |
+| Capacitance | Liberty's limits | met | signoff_05 | closed |
+| Buffer at every port | all | all 263 data, reset and scan ports | signoff_05, runs/port_buffers_01.rst | closed |
+| Scan chains | at most 500 flip-flops, one clock each | 16 chains, 315 to 468; shift simulation 16 of 16 | signoff_05 (own checks) | closed |
 | Hold buffers at the clock-tree stage | | 2,636 (5,725 in route_03) | runs/scan_hold_01.rst, route_05 | |
-| Strap occupancy M6 / M7 | 15% / 25% | 12.27% / 4.13% | signoff_04 (own checks), runs/route_05.rst | closed |
-| SLVT share of cells | 32% | 5.67% | signoff_04 (own checks) | closed |
-| Static IR drop | 3% | 1.89% VDD, 1.80% VSS | signoff_04, runs/ir_01.rst | closed |
-| Layers of the GDS | none on M8, M9, V7, V8 | none | signoff_04 (own checks), runs/route_05.rst | closed |
-| Router violations | 0 | 0 | signoff_04 | closed |
-| DRC | no class beyond a stock block's | 3 of 3 | signoff_04 | closed |
-| LVS | clean | 7 of 7 | signoff_04 | closed |
-| Gate-level simulation | every run, four starts, both netlists | 24 of 24 | signoff_04 | closed |
-| Clock-domain crossings | | 10 of 10 | signoff_04 | closed |
-| Power on the workload | | 97.6 mW (estimate, typical macro views) | signoff_04 | |
-| Line and branch coverage | 90% | 100% (one exclusion) | signoff_04 | closed |
-| Mutants caught, all / control | 85% / 70% | 83.3% / 95% | signoff_04, runs/mutants_03.rst | open |
-| Four-state reset simulation | no unknown control output | none | signoff_04 (own checks) | closed |
+| Strap occupancy M6 / M7 | 15% / 25% | 12.27% / 4.13% | signoff_05 (own checks), runs/route_05.rst | closed |
+| SLVT share of cells | 32% | 5.67% | signoff_05 (own checks) | closed |
+| Static IR drop | 3% | 1.89% VDD, 1.80% VSS | signoff_05, runs/ir_01.rst | closed |
+| Layers of the GDS | none on M8, M9, V7, V8 | none | signoff_05 (own checks), runs/route_05.rst | closed |
+| Router violations | 0 | 0 | signoff_05 | closed |
+| DRC | no class beyond a stock block's | 3 of 3 | signoff_05 | closed |
+| LVS | clean | 7 of 7 | signoff_05 | closed |
+| Gate-level simulation | every run, four starts, both netlists | 24 of 24, with the memory-enable monitor | signoff_05 | closed |
+| Memory enables (rules M1 to M5) | no breach in any run | none, in every run on the RTL and both netlists | signoff_05 (bench and gatesim), runs/power_rules_01.rst | closed |
+| Clock gates (rules G1 to G4) | no breach in any run | none: 12 of 12 runs on the RTL, 3 of 3 on the final netlist | signoff_05 (own checks), runs/power_rules_01.rst | closed |
+| Clock-domain crossings | | 10 of 10 | signoff_05 | closed |
+| Power on the workload | | 97.6 mW (estimate, typical macro views) | signoff_05 | |
+| Line and branch coverage | 90% | 100% (one exclusion) | signoff_05 | closed |
+| Mutants caught, all / control | 85% / 70% | 86.7% (26 of 30) / 95% (19 of 20) | signoff_05 | closed |
+| Four-state reset simulation | no unknown control output | none | signoff_05 (own checks) | closed |
 
 The macros are abstract views with typical-only Liberty, so their timing,
 power and IR figures are estimates.
 
-## Release 1.0
+## Release 1.1
+
+Release 1.1 adds checks of the power behaviour and signs the block off. The
+specification now states when each clock gate must stop and each memory may
+be enabled (rules G1 to G5 and M1 to M5). The main bench judges the memory
+rules in every run, through macro models that report each macro's pins, and
+an own check judges the clock-gate rules, which the sign-off bench may not
+observe (`doc/verification.rst`, "Power behaviour"). The RTL, constraints,
+flow and mutant draw are those of Release 1.0, so the layout is route_05.
+
+The sign-off run is signoff_05 (`runs/signoff_05.rst`): `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone of main at commit d042637 ended in
+SIGNOFF PASS, with 29 checks passed. The mutant bar went from 25 to 26 of 30:
+the bench now catches mutant 14 (the weight table's memory enable stuck at 1).
+Mutants 7 and 17 (the clock gate of lanes 8 to 11 left running) still survive
+in the sign-off run, since only the own clock-gate check sees them, and 25 and
+28 change nothing that any check can show.
+
+## Release 1.0 (history)
 
 Release 1.0 is the commit that brings this section to this text. Its RTL,
 constraints, flow and sign-off configuration are those of commit 90add6f, and
@@ -113,13 +134,15 @@ OpenROAD flow scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The CI test: model tests, bench, coverage and mutants through `signoff`, the flow through global placement with its checks, the early sign-off run and the bad-input tests of the own checks |
+| `make test` | The CI test: model tests, bench, coverage and mutants through `signoff`, the clock-gate check on the RTL and its patched designs, the flow through global placement with its checks, the early sign-off run and the bad-input tests of the own checks |
 | `make bench` | `signoff` lock, design and bench checks on the RTL |
 | `make function` | Bench, coverage and mutants |
 | `make place` | Synthesis, floorplan, power grid and timing-driven placement |
 | `make final` | The layout to GDS: clock trees, routing, post-route repair, ECO stage, fill |
 | `make signoff` | `make final`, the scan shift simulation, the whole `signoff` run and the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | The views for chip integration, built from the final layout and read back |
+| `make clock-gate` | The clock-gate rules of the specification's power behaviour, in every bench run on the RTL (`make clock-gate-netlist`: three runs on the final netlist) |
+| `make test-power-rules` | Each power-behaviour rule, clock gates and memory enables, must fail on a design patched to break it |
 | `make layout-picture` | The layout picture with cells coloured by unit |
 | `make mutant-proofs` | The formal proofs of the surviving mutants (about an hour) |
 
