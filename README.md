@@ -77,6 +77,13 @@ Mutants 7 and 17 (the clock gate of lanes 8 to 11 left running) still survive
 in the sign-off run, since only the own clock-gate check sees them, and 25 and
 28 change nothing that any check can show.
 
+The release run (`runs/release_1.1.rst`) went on from the same build:
+`signoff run --release` ended in SIGNOFF PASS with 30 checks passed (the
+`record` check among them), and `make handoff` built and read back every view.
+What is signed off: the route_05 layout of commit d042637, by signoff_05 and
+the release run. The clock-gate rules rest on the project's own check, which
+the sign-off command does not count.
+
 ## Release 1.0 (history)
 
 Release 1.0 is the commit that brings this section to this text. Its RTL,
