@@ -598,8 +598,8 @@ runs at a core edge when its gated clock rises at that edge.
      - Behaviour
    * - G1
      - Stopped while idle: no gate runs at a core edge at which the core has
-       been idle in that cycle and the two before it, once edge 5 after
-       release has passed. The gate enables fall one edge after the
+       been idle in that cycle and the two before it, from edge 5 after
+       release on. The gate enables fall one edge after the
        sequencer returns to idle, and the gates close at the next edge.
    * - G2
      - Running in reset: every gate runs at every core edge from edge 3 of a
