@@ -6,16 +6,16 @@ FINAL_GDS ?= build/flow/kanawha_ldc/final.gds
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 1
 POWER_SOURCES := build/signoff_cfg/kanawha_ldc.power.toml
 
-.PHONY: own-checks reset-x vt-mix layer-census clock-gate clock-gate-netlist test-own-checks test-reset-x test-vt-mix test-strap-occupancy test-power-rules power-sources
+.PHONY: own-checks reset-x vt-mix layer-census clock-gate clock-gate-netlist test-own-checks test-reset-x test-vt-mix test-strap-occupancy test-power-rules test-clock-gate-netlist power-sources
 
 reset_x_command = python3 scripts/reset_x_sim.py --work $(CHECKS_BUILD)/reset_x 2>&1 | tee $(CHECKS_BUILD)/reset_x.log
 vt_mix_command = CHECK_ODB=$(FINAL_ODB) $(CHECK_OPENROAD) scripts/vt_mix.tcl 2>&1 | grep -v '^\[INFO ODB' | tee $(CHECKS_BUILD)/vt_mix.rpt
 layer_census_command = $(PYTHON_EXE) scripts/layer_census.py $(FINAL_GDS) --out $(CHECKS_BUILD)/layer_census.rst
 clock_gate_command = python3 scripts/clock_gate_sim.py --work $(CHECKS_BUILD)/clock_gate -j 4 2>&1 | tee $(CHECKS_BUILD)/clock_gate.log
-# The final netlist as the layout database writes it, in the runs that start no solve or a short one
-CLOCK_GATE_NETLIST_RUNS := --run "+test=apb +seed=4" --run "+test=reset_alone +seed=5" --run "+test=commit +seed=3"
-clock_gate_netlist_command = python3 scripts/clock_gate_sim.py --work $(CHECKS_BUILD)/clock_gate_final \
-	--netlist build/flow/kanawha_ldc/final.v $(CLOCK_GATE_NETLIST_RUNS) -j 4 2>&1 | tee $(CHECKS_BUILD)/clock_gate_final.log
+# Every run on the synthesized and on the final netlist; both are judged even if the first fails
+clock_gate_netlist_command = { status=0; for netlist in synth final; do \
+	python3 scripts/clock_gate_sim.py --work $(CHECKS_BUILD)/clock_gate_$$netlist \
+	  --netlist $(FLOW_BUILD)/$$netlist.v -j 4 || status=1; done; exit $$status; } 2>&1 | tee $(CHECKS_BUILD)/clock_gate_netlist.log
 
 # Run every own check in turn and fail at the end if any failed
 own-checks:
@@ -50,13 +50,23 @@ clock-gate:
 	mkdir -p $(CHECKS_BUILD)
 	$(clock_gate_command)
 
-# The same on the final netlist, in three runs
+# The same on the synthesized and the final netlist
 clock-gate-netlist:
 	mkdir -p $(CHECKS_BUILD)
 	$(clock_gate_netlist_command)
 
 # Each own check must fail on its bad case
-test-own-checks: test-reset-x test-vt-mix test-layer-census test-strap-occupancy test-power-rules
+test-own-checks: test-reset-x test-vt-mix test-layer-census test-strap-occupancy test-power-rules test-clock-gate-netlist
+
+# The netlist mode must fail on a synthesized netlist whose gate of lanes 8 to
+# 11 is held open
+test-clock-gate-netlist: $(SYNTH_STAMP)
+	mkdir -p $(CHECKS_BUILD)/tests
+	python3 tests/cases/clock_gate_netlist_bad.py $(FLOW_BUILD)/synth.v $(CHECKS_BUILD)/tests/clock_gate_bad_synth.v
+	! python3 scripts/clock_gate_sim.py --work $(CHECKS_BUILD)/tests/clock_gate_bad \
+	  --netlist $(CHECKS_BUILD)/tests/clock_gate_bad_synth.v --run "+test=apb +seed=4" -j 4 > $(CHECKS_BUILD)/tests/clock_gate_bad.log 2>&1
+	grep -m 3 'MISS G1: u_spread_array.quad_slice\[2\]' $(CHECKS_BUILD)/tests/clock_gate_bad.log
+	@echo "test-clock-gate-netlist: the check failed on a netlist with the gate of lanes 8 to 11 held open, as expected"
 
 # Each rule of the power behaviour, in the clock-gate check and in the bench's
 # memory-enable monitor, must fail on a design patched to break it

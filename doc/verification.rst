@@ -398,9 +398,16 @@ the bench prints ``BENCH PASS``, with its memory rules, and the monitor
 prints ``clock_gate: PASS``. The monitor prints each gate's running and
 stopped cycles and the edges judged under each rule. ``make test`` runs the
 check on the RTL. ``make clock-gate-netlist``, which ``make own-checks`` runs
-after sign-off, repeats three runs on the final netlist, with cell models
-written from the kit's Liberty as the scan-shift simulation writes them and
-the gate cells found by their instance names. The sign-off command does not
+after sign-off, repeats all 12 runs on the synthesized and on the final
+netlist, with the gate cells found by their instance names. In the RTL and
+in netlists alike, the kit cells are simulated from models that the script
+writes from the kit's Liberty, as the scan-shift simulation does, with a
+latch-and-gate model of the clock-gate cell: the kit's own Verilog models
+released the reset synchronizers two edges early under Verilator
+(``runs/power_rules_01.rst``). ``make test-clock-gate-netlist`` (in ``make
+test``) ties the enable of the gate of lanes 8 to 11 to 1 in a copy of the
+synthesized netlist (``tests/cases/clock_gate_netlist_bad.py``) and requires
+the netlist mode to fail with G1. The sign-off command does not
 count this check, so mutants 7 and 17 still survive in its mutant run (see
 below).
 

@@ -148,7 +148,7 @@ OpenROAD flow scripts in `$FLOW_HOME`.
 | `make final` | The layout to GDS: clock trees, routing, post-route repair, ECO stage, fill |
 | `make signoff` | `make final`, the scan shift simulation, the whole `signoff` run and the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | The views for chip integration, built from the final layout and read back |
-| `make clock-gate` | The clock-gate rules of the specification's power behaviour, in every bench run on the RTL (`make clock-gate-netlist`: three runs on the final netlist) |
+| `make clock-gate` | The clock-gate rules of the specification's power behaviour, in every bench run on the RTL (`make clock-gate-netlist`: on the synthesized and final netlists) |
 | `make test-power-rules` | Each power-behaviour rule, clock gates and memory enables, must fail on a design patched to break it |
 | `make layout-picture` | The layout picture with cells coloured by unit |
 | `make mutant-proofs` | The formal proofs of the surviving mutants (about an hour) |
