@@ -143,7 +143,9 @@ What this release does not cover
 --------------------------------
 
 * The clock-gate rules are judged by the project's own check, which the
-  sign-off command does not count. It ran on the RTL (12 runs) and on the
-  final netlist (three runs); rule G5 (scan) is judged by no run.
+  sign-off command does not count. In this run it ran on the RTL (12 runs)
+  and on the final netlist (three runs). Later, on the same build, it ran
+  all 12 runs on both netlists (``runs/clock_gate_02.rst``). Rule G5 (scan)
+  is judged by no run.
 * The macros are abstract views with typical-only Liberty, so the timing of
   paths through them, their power and the IR drop are estimates.

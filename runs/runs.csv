@@ -28,3 +28,4 @@ release_1.0,2026-12-26,5d2ea05,release,0.0367,0.000,0.0099,0,0,7884,55616,clean 
 power_rules_01,2026-12-26,d042637,function,,,,,,,,power-behaviour checks: memory monitor in the main bench (mutants 26 of 30 with mutant 14 caught by M1; gatesim 24 of 24 on route_05); clock-gate check on the RTL (12 of 12 runs) and on the synthesized (2) and final (3) netlists of route_05; nine patched designs each fail with their rule
 signoff_05,2026-12-26,d042637,signoff,0.0367,0.000,0.0099,0,0,7884,55616,make signoff SIGNOFF_FLAGS=--record in a clean clone: route_05 rebuilt with the same figures; SIGNOFF PASS with 29 checks passed; mutants 26 of 30 (mutant 14 caught by memory-enable rule M1) and 19 of 20; gatesim 24 of 24 with the macro models; own checks pass including the clock-gate check (RTL 12 of 12; final netlist 3 of 3); recorded in runs/signoff.csv; 1 h 55 min
 release_1.1,2026-12-26,d042637,release,0.0367,0.000,0.0099,0,0,7884,55616,same build as signoff_05: signoff run --release SIGNOFF PASS with 30 checks passed (record 18 of 18); make handoff built and read back every view (LEF 288 of 288; func SS +35.1/+32.6 ps; shift +549.1/+33.0 ps; model 0.00 ps); 2 h 23 min in all
+clock_gate_02,2026-12-26,586201e,function,,,,,,,,clock-gate check on every bench run of the synthesized and final netlists of the signoff_05 build: 12 of 12 each; the netlist mode fails (G1) on a netlist with the gate of lanes 8 to 11 held open

@@ -49,7 +49,7 @@ again, to the last digit.
 | LVS | clean | 7 of 7 | signoff_05 | closed |
 | Gate-level simulation | every run, four starts, both netlists | 24 of 24, with the memory-enable monitor | signoff_05 | closed |
 | Memory enables (rules M1 to M5) | no breach in any run | none, in every run on the RTL and both netlists | signoff_05 (bench and gatesim), runs/power_rules_01.rst | closed |
-| Clock gates (rules G1 to G4) | no breach in any run | none: 12 of 12 runs on the RTL, 3 of 3 on the final netlist | signoff_05 (own checks), runs/power_rules_01.rst | closed |
+| Clock gates (rules G1 to G4) | no breach in any run | none: 12 of 12 runs on the RTL and on each netlist | signoff_05 (own checks), runs/clock_gate_02.rst | closed |
 | Clock-domain crossings | | 10 of 10 | signoff_05 | closed |
 | Power on the workload | | 97.6 mW (estimate, typical macro views) | signoff_05 | |
 | Line and branch coverage | 90% | 100% (one exclusion) | signoff_05 | closed |
