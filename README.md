@@ -75,7 +75,7 @@ SIGNOFF PASS, with 29 checks passed. The mutant bar went from 25 to 26 of 30:
 the bench now catches mutant 14 (the weight table's memory enable stuck at 1).
 Mutants 7 and 17 (the clock gate of lanes 8 to 11 left running) still survive
 in the sign-off run, since only the own clock-gate check sees them, and 25 and
-28 change nothing that any check can show.
+28 change nothing that a port can show (25 is proved equivalent).
 
 The release run (`runs/release_1.1.rst`) went on from the same build:
 `signoff run --release` ended in SIGNOFF PASS with 30 checks passed (the
@@ -86,18 +86,18 @@ the sign-off command does not count.
 
 ## Release 1.0 (history)
 
-Release 1.0 is the commit that brings this section to this text. Its RTL,
+Release 1.0 is commit 5d2ea05, whose README held this section. Its RTL,
 constraints, flow and sign-off configuration are those of commit 90add6f, and
 the commits after it add only records and documents, so its layout is
 route_05. The release run, `make signoff` and `make handoff` from a clean
 checkout of the release commit and then `signoff run --release` on the same
 configuration, is recorded in `runs/release_1.0.rst`, which names the commit.
-What is signed off: nothing, since the verdict is SIGNOFF OPEN and not SIGNOFF
-PASS. What passes: function, equivalence, crossings, setup and hold in both
+What was signed off: nothing, since the verdict was SIGNOFF OPEN and not
+SIGNOFF PASS. What passed: function, equivalence, crossings, setup and hold in both
 modes at every corner, clocks, slew, placement, routing, DRC, LVS, the power
-grid and IR drop, power, and every own check. What is open: the mutant bar, 25
-of 30 caught against 26 (`signoff/pending`). The release bars of `--release`
-admit no open item, so that run fails on it.
+grid and IR drop, power, and every own check. What was open: the mutant bar,
+25 of 30 caught against 26, then a row of `signoff/pending`. The release bars
+of `--release` admit no open item, so that run failed on it.
 
 The release commit is 5d2ea05. Its release run (`runs/release_1.0.rst`)
 rebuilt route_05 from a clean clone, with every main figure of signoff_04
