@@ -1,33 +1,49 @@
 # Kanawha-LDC own checks
 
 CHECKS_BUILD := build/signoff_cfg/checks
-FINAL_ODB ?= build/flow/kanawha_ldc/final.odb
-FINAL_GDS ?= build/flow/kanawha_ldc/final.gds
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 1
 POWER_SOURCES := build/signoff_cfg/kanawha_ldc.power.toml
 
+# Layout, design and benches that the checks judge: route_05 here, and an ECO's
+# layout where its own target sets them (eco.mk)
+CHECK_FLOW_BUILD = $(FLOW_BUILD)
+FINAL_ODB ?= $(CHECK_FLOW_BUILD)/final.odb
+FINAL_GDS ?= $(CHECK_FLOW_BUILD)/final.gds
+CHECK_SCAN_CHAINS = $(FLOW_BUILD)/scan_chains.txt
+CHECK_DESIGN := design.json
+RESET_X_BENCH := tests/reset_x/reset_x_tb.sv
+CHECK_JOBS ?= 4
+
 .PHONY: own-checks reset-x vt-mix layer-census clock-gate clock-gate-netlist test-own-checks test-reset-x test-vt-mix test-strap-occupancy test-power-rules test-clock-gate-netlist power-sources
 
-reset_x_command = python3 scripts/reset_x_sim.py --work $(CHECKS_BUILD)/reset_x 2>&1 | tee $(CHECKS_BUILD)/reset_x.log
+reset_x_command = python3 scripts/reset_x_sim.py --design $(CHECK_DESIGN) --bench $(RESET_X_BENCH) \
+	--work $(CHECKS_BUILD)/reset_x 2>&1 | tee $(CHECKS_BUILD)/reset_x.log
 vt_mix_command = CHECK_ODB=$(FINAL_ODB) $(CHECK_OPENROAD) scripts/vt_mix.tcl 2>&1 | grep -v '^\[INFO ODB' | tee $(CHECKS_BUILD)/vt_mix.rpt
 layer_census_command = $(PYTHON_EXE) scripts/layer_census.py $(FINAL_GDS) --out $(CHECKS_BUILD)/layer_census.rst
-clock_gate_command = python3 scripts/clock_gate_sim.py --work $(CHECKS_BUILD)/clock_gate -j 4 2>&1 | tee $(CHECKS_BUILD)/clock_gate.log
+clock_gate_command = python3 scripts/clock_gate_sim.py --design $(CHECK_DESIGN) --work $(CHECKS_BUILD)/clock_gate \
+	-j $(CHECK_JOBS) 2>&1 | tee $(CHECKS_BUILD)/clock_gate.log
 # Every run on the synthesized and on the final netlist; both are judged even if the first fails
 clock_gate_netlist_command = { status=0; for netlist in synth final; do \
-	python3 scripts/clock_gate_sim.py --work $(CHECKS_BUILD)/clock_gate_$$netlist \
-	  --netlist $(FLOW_BUILD)/$$netlist.v -j 4 || status=1; done; exit $$status; } 2>&1 | tee $(CHECKS_BUILD)/clock_gate_netlist.log
+	python3 scripts/clock_gate_sim.py --design $(CHECK_DESIGN) --work $(CHECKS_BUILD)/clock_gate_$$netlist \
+	  --netlist $(CHECK_FLOW_BUILD)/$$netlist.v -j $(CHECK_JOBS) || status=1; done; exit $$status; } 2>&1 | tee $(CHECKS_BUILD)/clock_gate_netlist.log
 
-# Run every own check in turn and fail at the end if any failed
+# Layout checks that the flow's stages run on route_05, for a finished database elsewhere
+floorplan_command = FLOW_BUILD_DIR=$(CHECK_FLOW_BUILD) CHECK_ODB=$(FINAL_ODB) $(CHECK_OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	| grep -v '^\[INFO ODB' | tee $(CHECKS_BUILD)/check_floorplan.rpt
+strap_occupancy_command = FLOW_BUILD_DIR=$(CHECK_FLOW_BUILD) CHECK_ODB=$(FINAL_ODB) $(CHECK_OPENROAD) scripts/strap_occupancy.tcl 2>&1 \
+	| grep -v '^\[INFO ODB' | tee $(CHECKS_BUILD)/strap_occupancy.rpt
+scan_shift_command = python3 scripts/scan_shift_sim.py --netlist $(CHECK_FLOW_BUILD)/final.v --chains $(CHECK_SCAN_CHAINS) \
+	--work $(CHECKS_BUILD)/scan_shift 2>&1 | tee $(CHECKS_BUILD)/scan_shift.log
+
+# Run the named checks in turn and fail at the end if any failed: the target's name, then the checks
+run_own_checks = failed=""; \
+	$(foreach check,$(2),echo "$(1): $(check)"; ( $($(subst -,_,$(check))_command) ) || failed="$$failed $(check)";) \
+	if [ -n "$$failed" ]; then echo "$(1): failed:$$failed"; exit 1; fi; \
+	echo "$(1): every check passed"
+
 own-checks:
 	mkdir -p $(CHECKS_BUILD)
-	@failed=""; \
-	echo "own-checks: reset-x"; ( $(reset_x_command) ) || failed="$$failed reset-x"; \
-	echo "own-checks: vt-mix"; ( $(vt_mix_command) ) || failed="$$failed vt-mix"; \
-	echo "own-checks: layer-census"; ( $(layer_census_command) ) || failed="$$failed layer-census"; \
-	echo "own-checks: clock-gate"; ( $(clock_gate_command) ) || failed="$$failed clock-gate"; \
-	echo "own-checks: clock-gate-netlist"; ( $(clock_gate_netlist_command) ) || failed="$$failed clock-gate-netlist"; \
-	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
-	echo "own-checks: every check passed"
+	@$(call run_own_checks,own-checks,reset-x vt-mix layer-census clock-gate clock-gate-netlist)
 
 # No control output unknown after each reset, from an all-X start
 reset-x:

@@ -6,7 +6,8 @@ later by reading the plan alone. Each row below is a case that failed on the
 plan as first written, the fix that the specification now carries, and the
 bench run (``+test=NAME``) or flow run that shows it. Severity S marks a case
 that gives wrong output, a hang or a failed target, and M one that costs
-margin or throughput.
+margin or throughput. R20 is a defect of the RTL that was found after Release
+1.1 and is mended by ECO 1 (revision 0x02).
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +164,17 @@ margin or throughput.
      - ``stalls``, ``panels`` and ``workload`` (bench at the commit of
        this change, all 17 items pass, solve time unchanged at 777,660
        cycles); port-register spread in the next sign-off run
+   * - R20
+     - S
+     - A core reset with a statistics beat for a zone other than (0, 0)
+       waiting at the port: the ingest drops and counts the beat just after
+       the release, while the APB bank still sees the core in reset and masks
+       the count events, so ``DROP_COUNT`` reads 1 but ``DROPPED`` and
+       ``irq`` stay low.
+     - The APB bank holds its copies of both counts at zero while it sees
+       the core in reset, so the first comparison after the release raises
+       the event for any count that has left zero (ECO 1, ``ID``
+       0x4C444302).
+     - ``reset_sweep`` (a core reset at 24 phases 0.83 ns apart over two
+       clk_apb periods, one to three stray beats around the release,
+       ``DROPPED``, ``SOLVE_DONE`` and ``irq`` checked against both counts)

@@ -440,6 +440,35 @@ the setup time of ``stats_data[45]`` (83.9 ps rise, 64.9 ps fall), and it lies
 12.4 ps below the flat figure with 5% derates, which you must add. The census
 found no shape on M8, M9, V7, V8 or V9 (``runs/route_05.rst``).
 
+Errata
+------
+
+Read ``ID[7:0]`` to tell the revisions apart (``doc/interface.rst``,
+"Register map").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Revision
+     - Erratum
+     - Workaround
+   * - 0x01 (route_05)
+     - A statistics beat that the ingest drops within about four clk_apb
+       cycles after ``rst_core_n`` is released is counted in ``DROP_COUNT``,
+       but ``DROPPED`` stays clear and ``irq`` does not rise. In simulation a
+       beat presented 20 ns into a 40 ns core reset lost the bit at 12 of 24
+       reset phases. ``SOLVE_COUNT`` has the same structure, though no solve
+       can end in that window.
+     - After each core reset, once ``CORE_RESET`` reads 0, read
+       ``DROP_COUNT`` and treat any value other than zero as a ``DROPPED``
+       event.
+   * - 0x02 (ECO 1)
+     - None known. ECO 1 holds the APB bank's copies of both counts at zero
+       while the core is in reset, so the first comparison after the reset
+       sees every change.
+     - None needed.
+
 Open items
 ----------
 

@@ -297,8 +297,8 @@ Registers are 32 bits wide. Reserved bits read 0 and ignore writes. Rows marked
    * - 0x000
      - ID
      - RO
-     - 0x4C444301
-     - Block identifier
+     - 0x4C444302
+     - [31:8] block identifier (0x4C4443), [7:0] revision of the layout
    * - 0x004
      - CTRL
      - RW config
@@ -378,7 +378,15 @@ Registers are 32 bits wide. Reserved bits read 0 and ignore writes. Rows marked
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. ``SOLVE_DONE``
 is set when a solve has finished (its last prediction beat has entered the
 output buffer), and ``DROPPED`` when ``DROP_COUNT`` changes. Both are set in
-the clk_apb domain a few cycles after the event. ``BUSY`` is high while a solve
+the clk_apb domain a few cycles after the event. This holds across a core
+reset too: a beat dropped just after ``rst_core_n`` is released sets
+``DROPPED``, while the clearing of both counts by the reset itself sets
+neither bit.
+
+The revision in ``ID[7:0]`` tells the layouts apart. Revision 0x01 is the
+route_05 layout of Release 1.1, and revision 0x02 is that layout after ECO 1,
+which mends the interrupt erratum of revision 0x01 (see the integration notes,
+"Errata"). ``BUSY`` is high while a solve
 runs. ``CORE_RESET`` is high while the core domain is in reset. ``RESTORED`` is
 set when the block has re-sent the configuration after a core reset.
 

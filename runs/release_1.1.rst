@@ -10,8 +10,8 @@ only.
 What was run
 ------------
 
-In a clean clone of main at d042637 (``/work/rel11``), with an empty build
-folder, on 2026-12-26:
+In a clean clone of main at d042637, with an empty build folder, on
+2026-12-26:
 
 1. ``make signoff SIGNOFF_FLAGS=--record`` on eight threads (cores 0 to 7):
    the layout from synthesis, the scan shift simulation, the whole sign-off

@@ -13,7 +13,8 @@ the bench's runs (all, or those given with --run) and fails unless each one
 ends in BENCH PASS with the monitor's PASS.
 
 --patch FILE OLD NEW simulates a copy of an RTL file with the one place that
-holds OLD changed to NEW, to show that a rule fails on a bad design.
+holds OLD changed to NEW, to show that a rule fails on a bad design. --design
+names another design file in place of design.json, such as an ECO's.
 """
 
 import argparse
@@ -147,6 +148,7 @@ def main():
     parser.add_argument("--netlist", help="a flat netlist of kanawha_ldc in place of the RTL")
     parser.add_argument("--run", action="append", default=[], help="plusargs of one run (default: all of design.json)")
     parser.add_argument("--patch", action="append", default=[], nargs=3, metavar=("FILE", "OLD", "NEW"))
+    parser.add_argument("--design", default="design.json", help="the design file that lists the RTL and the bench")
     parser.add_argument("-j", "--jobs", type=int, default=4)
     arguments = parser.parse_args()
 
@@ -154,7 +156,10 @@ def main():
         fail("verilator is not installed")
     work = os.path.abspath(arguments.work)
     os.makedirs(work, exist_ok=True)
-    with open(os.path.join(ROOT, "design.json")) as design_file:
+    design_path = os.path.join(ROOT, arguments.design)
+    if not os.path.isfile(design_path):
+        fail(f"{design_path} not found")
+    with open(design_path) as design_file:
         design = json.load(design_file)
     sources = [os.path.join(ROOT, path) for path in design["files"]]
     bench = [os.path.join(ROOT, path) for path in design["bench"]["files"]]
@@ -172,7 +177,7 @@ def main():
             fail(f"{netlist} not found")
         # The macro wrappers stay: a netlist keeps the macros but not their RTL wrappers
         sources = [netlist]
-    say(f"design: {'netlist ' + arguments.netlist if arguments.netlist else 'RTL'}; {len(runs)} runs")
+    say(f"design: {'netlist ' + arguments.netlist if arguments.netlist else 'RTL'} of {arguments.design}; {len(runs)} runs")
 
     # Build: packages first, then models, design, bench and monitor
     models = kit_cell_models(work, sources, arguments.netlist)

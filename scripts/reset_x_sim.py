@@ -35,7 +35,10 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "signoff_cfg", "reset_x"))
     parser.add_argument("--replace", action="append", default=[],
                         help="a file whose modules replace the RTL files that define them")
+    parser.add_argument("--design", default="design.json", help="the design file that lists the RTL")
+    parser.add_argument("--bench", default=os.path.relpath(BENCH, ROOT), help="the four-state bench")
     arguments = parser.parse_args()
+    bench = os.path.join(ROOT, arguments.bench)
 
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
@@ -44,12 +47,12 @@ def main():
     os.makedirs(work, exist_ok=True)
 
     # Read the RTL list
-    design_path = os.path.join(ROOT, "design.json")
+    design_path = os.path.join(ROOT, arguments.design)
     if not os.path.isfile(design_path):
         fail(f"{design_path} not found")
     with open(design_path) as design_file:
         sources = [os.path.join(ROOT, path) for path in json.load(design_file)["files"]]
-    for path in sources + [BENCH] + arguments.replace:
+    for path in sources + [bench] + arguments.replace:
         if not os.path.isfile(path):
             fail(f"{path} not found")
 
@@ -65,7 +68,7 @@ def main():
             sources = [path for path in sources if path not in owners]
             step(f"{name} taken from {os.path.relpath(replacement, ROOT)}")
         sources.append(os.path.abspath(replacement))
-    step(f"{len(sources)} RTL files")
+    step(f"{len(sources)} RTL files from {arguments.design}, bench {arguments.bench}")
 
     # Copy the macro models without their specify blocks
     # Icarus rejects the edge-sensitive delay path of the kit's fakeram models,
@@ -102,7 +105,7 @@ def main():
     # concern delays; any error stops the check.
     image = os.path.join(work, "reset_x.vvp")
     compile_log = os.path.join(work, "compile.log")
-    command = ["iverilog", "-g2012", "-s", "reset_x_tb", "-o", image, BENCH] + sources + models
+    command = ["iverilog", "-g2012", "-s", "reset_x_tb", "-o", image, bench] + sources + models
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=ROOT)
     with open(compile_log, "w") as log:
         log.write(" ".join(command) + "\n" + result.stdout)

@@ -1,4 +1,5 @@
 # Layout picture from a database
+import fnmatch
 import os
 import struct
 import zlib
@@ -62,6 +63,22 @@ def main():
         for pin in bterm.getBPins():
             for box in pin.getBoxes():
                 paint(box, b"\xc0\x00\x00")
+
+    # Ring the cells that IMAGE_MARK names, so that a few small cells show at this scale
+    pattern = os.environ.get("IMAGE_MARK", "")
+    marked = 0
+    if pattern:
+        ring = int(2.0 / scale)
+        for inst in block.getInsts():
+            if fnmatch.fnmatchcase(inst.getName(), pattern):
+                box = inst.getBBox()
+                outer = odb.Rect(box.xMin() - ring, box.yMin() - ring, box.xMax() + ring, box.yMax() + ring)
+                inner = odb.Rect(box.xMin() - ring // 2, box.yMin() - ring // 2, box.xMax() + ring // 2, box.yMax() + ring // 2)
+                paint(outer, b"\xe0\x10\x80")
+                paint(inner, b"\xff\xff\xff")
+                paint(box, b"\xe0\x10\x80")
+                marked += 1
+        print(f"image: marked {marked} cells named {pattern}")
 
     write_png(os.environ["IMAGE_PNG"], width, height, pixels)
     print(f"image: wrote {os.environ['IMAGE_PNG']} ({width} x {height})")
