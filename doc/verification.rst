@@ -158,9 +158,13 @@ Runs
    * - ``test=reset_sweep``
      - A pixel and a core reset at 24 phases, 0.29 ns apart, after the 20th
        beat of a frame; a core and an APB reset at 20 phases, 2.7 ns apart,
-       across a commit
+       across a commit. In revision 2 also a 40 ns core reset at 24 phases,
+       0.83 ns apart over two clk_apb periods, with one stray beat waiting
+       from 20 ns into the reset and none to two more just after its release
      - ``DROP_COUNT``, the next frame solved correctly, the configuration
-       applied after each reset
+       applied after each reset. In revision 2 also ``DROPPED``,
+       ``SOLVE_DONE`` and ``irq`` against every change of ``DROP_COUNT`` and
+       ``SOLVE_COUNT``, and no bit set by the reset's clearing of the counts
    * - ``test=reset_table``
      - A core reset at 16 phases, 0.3 ns apart, across the core's write of a
        ``TABLE_CMD`` weights write, an APB reset at 8 and both at 4; one of
@@ -180,6 +184,38 @@ with seeds 1 and 10, and ``panels``, ``commit``, ``apb``, ``reset_alone``,
 ``reset_sweep``, ``reset_table`` and ``reset_random`` twice, each with its own
 seed. The ``reset_random`` runs add ``+verilator+rand+reset+2``, so that
 registers and memories start from random values.
+
+Revision 2 (ECO 1)
+~~~~~~~~~~~~~~~~~~
+
+Revision 2 is the RTL of ``rtl/`` with the patch ``eco/patches/ldc_apb_regs.sv.patch``
+applied, and its bench is ``tb/`` with ``eco/patches/kanawha_ldc_tb.sv.patch``.
+``make eco1-sources`` applies them to a copy under ``build/eco1/src`` and
+writes ``build/eco1/design.json``, which ``signoff/kanawha_ldc_eco1.toml``
+names. ``make eco1-bench`` runs the lock, design and bench checks on it, in CI
+too. The patched bench expects ``ID`` to read 0x4C444302 and adds the
+interrupt case of ``reset_sweep`` above (review case R20).
+
+On revision 1 the patched bench fails, in ``reset_sweep`` with the defect's
+own line at eight phases before the bench stops, and in ``apb`` on the ``ID``
+value::
+
+    BENCH FAIL reset_sweep: core reset 0.10 ns after a clk_apb edge: DROP_COUNT went from 0 to 1 after the reset, but IRQ_STATUS reads 00000000 and irq is 0 (expected 00000002 and 1)
+    BENCH FAIL reset_sweep: stopped after 8 failures
+    BENCH FAIL apb: ID: 000 reads 4c444301, expected 4c444302
+
+On revision 2 all twelve runs pass, and ``reset_sweep`` ends with::
+
+    reset_sweep: interrupts across a core reset: DROPPED and irq followed DROP_COUNT in 24 of 24 phases, SOLVE_DONE and irq followed SOLVE_COUNT in 24 of 24
+
+The case has known limits. ``DROPPED`` is sticky and is read once the count
+has settled, so the case shows that the changes since the reset set the bit,
+not that each change did, and a lost first change followed by a second one
+passes (the one-beat phases are the sensitive ones). ``SOLVE_COUNT`` can't
+change within the four clk_apb cycles after a core reset's release, so the
+``SOLVE_DONE`` half checks the normal path and can't fail on revision 1. A
+solve that ends in the last cycles before a core reset is not covered. The
+case runs with one seed.
 
 Reset cases
 ~~~~~~~~~~~

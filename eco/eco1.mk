@@ -1,10 +1,10 @@
 # Kanawha-LDC ECO 1 on the route_05 layout
 
-ECO1_THREADS ?= 8
+ECO1_THREADS ?= 6
 ECO1_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) $(REPORT_FILES) $(GDS_FILES) flow/common/image.py eco/eco1.tcl,$(FINISH_HASH))
 ECO1_STAMP := $(ECO1_FLOW_BUILD)/eco1.$(ECO1_HASH)
 
-.PHONY: eco1-final
+.PHONY: eco1-final eco1-handoff
 
 eco1-final: $(ECO1_STAMP)
 
@@ -35,3 +35,7 @@ $(ECO1_STAMP): | $(FINISH_STAMP) $(ECO1_SYNTH_STAMP)
 	done; \
 	exit $$status
 	touch $@
+
+# Hand-off views of the ECO 1 layout, built and read back as for route_05
+eco1-handoff: $(ECO1_STAMP)
+	$(MAKE) handoff FLOW_BUILD=$(ECO1_FLOW_BUILD) HANDOFF_LAYOUT= HANDOFF_DIR=build/handoff_eco1

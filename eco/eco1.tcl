@@ -37,9 +37,10 @@ foreach inst [$block getInsts] {
 # Take the fill out to make room
 remove_fillers
 
-# Route as the first layout did
+# Route on the first layout's layers, with M6 and M7 nearly closed
+# The rerouted nets then stay below M6, whose straps and clock trunks the ECO must leave as they are.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-foreach {layer adjustment} {M2 0.45 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15} {
+foreach {layer adjustment} {M2 0.45 M3 0.3 M4 0.15 M5 0.15 M6 0.9 M7 0.9} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
@@ -271,19 +272,21 @@ puts "eco1: [dict size $rewired] nets rewired"
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 
 # Take the clock nets' non-default rules off for the detailed route
-# Read back from a database, a clock net's NDR wires lose the router's taper at the pins. A detailed route of the
-# unchanged route_05 layout in a new session then found 72 spacing markers, every one between a clock net with a rule
-# and a supply rail at a pin on M1 or M2, and its later passes tore up clean wires around them. No clock net is
-# rerouted here, and the rules go back on before the database is written.
+# A detailed route of the unchanged route_05 layout in a new session found 72 spacing markers, every one between a
+# clock net with a rule and a supply rail at a pin on M1 or M2, where the session that routed it found none, and its
+# later passes tore up clean wires around them. Without the rules it found none. Each ruled net's wire is kept, to be
+# put back after the route.
 set ruled_nets {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule ne "NULL"} {
-    lappend ruled_nets $net $rule
+    set kept [odb::dbWire_create $block]
+    $kept append [$net getWire]
+    lappend ruled_nets $net $rule $kept
     $net setNonDefaultRule NULL
   }
 }
-puts "eco1: [expr {[llength $ruled_nets] / 2}] clock nets routed without their rules"
+puts "eco1: [expr {[llength $ruled_nets] / 3}] clock nets routed without their rules"
 
 # Route the rewired nets in detail, keeping every other wire
 set route_failed [catch {detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log -verbose 1} message]
@@ -293,9 +296,33 @@ if {$route_failed} {
 } else {
   set drc_count [detailed_route_num_drvs]
 }
-foreach {net rule} $ruled_nets {
-  $net setNonDefaultRule $rule
+# Put back the rules, and the kept wire of each ruled net whose shapes the router left as they were
+# The router writes such a net back with TAPER on every segment, which changes no shape, so only the layer and
+# coordinate entries are compared.
+proc wire_shapes {wire} {
+  set shapes {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    set opcode [$wire getOpcode $i]
+    if {($opcode & 0x1f) != 3} {
+      lappend shapes [expr {$opcode & ~0x40}]:[$wire getData $i]
+    }
+  }
+  return $shapes
 }
+set restored 0
+foreach {net rule kept} $ruled_nets {
+  $net setNonDefaultRule $rule
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [wire_shapes $wire] eq [wire_shapes $kept]} {
+    odb::dbWire_destroy $wire
+    $kept attach $net
+    incr restored
+  } else {
+    puts "eco1: the router changed the wires of clock net [$net getName]"
+    odb::dbWire_destroy $kept
+  }
+}
+puts "eco1: $restored clock nets keep the first route's wires"
 
 # Fill every gap, decap cells first, in the flavour of the neighbours
 set fill_cells {}

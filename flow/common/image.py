@@ -68,7 +68,7 @@ def main():
     pattern = os.environ.get("IMAGE_MARK", "")
     marked = 0
     if pattern:
-        ring = int(2.0 / scale)
+        ring = int(5.0 / scale)
         for inst in block.getInsts():
             if fnmatch.fnmatchcase(inst.getName(), pattern):
                 box = inst.getBBox()
