@@ -14,7 +14,9 @@ gds = "build/flow/kanawha_ldc_eco1/final.gds"
 [frozen]
 start = "build/flow/kanawha_ldc/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["M7"]
+# V6 and M7 keep every wire. The rerouted address nets apb_paddr[5] and [6] come down from the port buffers, and
+# they and one neighbour that the router moved have a new M5 to M6 via at their loads, so M6 is not listed.
+layers = ["V6", "M7"]
 reason = "ECO 1 fixes the interrupt on the drop and solve counts and raises the ID's revision by an edit of the signed-off route_05 layout, which keeps its ports, pins, outline, placed cells and clock tree"
 
 # ECO's own targets
