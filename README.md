@@ -110,10 +110,6 @@ The post-route stage repairs twice: once before a full reroute, and once on
 the extracted wires of that reroute, whose changed nets it routes again in the
 same session (`runs/eco_03.rst`). The ECO stage (`make eco`) then opens the
 routed database, and passes it on unchanged when nothing is left to repair.
-An ECO routed in a new session does not finish in this OpenROAD, because the
-detailed router reading back a database it routed clean finds markers of its
-own and a pin without access (`runs/eco_02.rst`); the stage then keeps the
-post-route layout.
 
 ## RTL freeze
 
