@@ -16,6 +16,12 @@ run. Sign-off run signoff_05 (``runs/signoff_05.rst``) rebuilt the same
 layout at commit d042637 with the same figures and signed the block off
 (SIGNOFF PASS).
 
+Release 1.2 is that layout after ECO 1 (revision 0x02, "Errata" below). ECO 1
+added 33 cells in the room of the fill and rerouted 77 nets. The pins, pin
+order, outline, placement of every other cell, clock tree, supply grid and
+every wire on V6 and M7 are those of route_05, so what these notes say of
+route_05 holds for it too. Build its views with ``make eco1-handoff``.
+
 Pins
 ----
 

@@ -91,6 +91,81 @@ Runs
      - Routed clean in 18 minutes on six threads (193, 28, 7, 0 markers);
        no wire changed on V6 and M7; the kept clock wires were not put back,
        since the shape comparison read too few entries of each wire
-   * - run 4
+   * - run 4 (commit 78f90d1)
      - As run 3, with the comparison fixed
-     - See below
+     - Routed clean in 16 minutes on six threads (193, 28, 7, 0 markers);
+       the 28 ruled nets got their first-route wires back; 77 nets rerouted
+
+The clean sign-off run signoff_06 (``runs/release_1.2.rst``) ran the same
+stage again on a route_05 rebuilt from a clean clone, with the same result.
+
+Result
+------
+
+``frozen`` against route_05's final database, with every layer listed, found
+no change on V6 and M7, and on M6 only three new M5 to M6 vias::
+
+    fail layer/M6: 3 changes: _19069_ (VIA56 new at 131.436 106.512), _19072_ (VIA56 new at 131.82 106.64), net5325 (VIA56 new at 131.772 106.96)
+    figures: cells_added=33 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=77
+
+``_19069_`` and ``_19072_`` carry ``apb_paddr[5]`` and ``[6]`` from the port
+buffers on the north edge down to the register bank, and gained a load of the
+word-0 decode. Rerouting them whole brought new vias where their trunks meet
+the loads, and the router moved one neighbour (``net5325``) with them. The
+configuration therefore holds V6 and M7. The rest of the 77 nets are the 72
+rewired ones and four more neighbours below M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, extracted, one corner at a time)
+     - route_05 (signoff_05)
+     - ECO 1 (run 4, preview run of the configuration)
+   * - Setup, func, SS / TT / FF
+     - +36.7 / +188.0 / +267.2 ps
+     - +36.7 / +188.1 / +265.9 ps
+   * - Hold, func, SS / TT / FF
+     - +32.6 / +20.9 / +9.9 ps
+     - +32.6 / +20.9 / +9.9 ps
+   * - Setup, shift, SS
+     - +549.1 ps
+     - +548.9 ps
+   * - Placed cells, cell area
+     - 55,616, 7,884.1 um2
+     - 55,649, 7,887.2 um2
+   * - Wire length
+     - 512,381 um
+     - 512,560 um
+   * - Power on the workload (estimate)
+     - 97.5632 mW
+     - 97.5636 mW
+
+The preview run of ``signoff/kanawha_ldc_eco1.toml`` on run 4 passed every
+check but ``rebuilt``, whose built feed-point file in that build folder was
+stale, and ``record``, which needs a first ``--record`` run. ``equiv`` proved
+the edited netlist equal to the patched synthesis, and the mutant draw and its
+survivors were those of signoff_05.
+
+.. image:: eco1_01.png
+   :alt: The ECO 1 layout with its 33 new cells ringed: the decode beside the
+         north-edge port buffers, and the gates at the seen flip-flops and
+         apb_prdata in the register bank
+
+Bench
+-----
+
+The patched bench on revision 1, through ``signoff run --only design,bench``,
+fails with the defect's own line in ``reset_sweep`` (eight phases, then the
+bench stops) and with the ID in ``apb``::
+
+    BENCH FAIL reset_sweep: core reset 0.10 ns after a clk_apb edge: DROP_COUNT went from 0 to 1 after the reset, but IRQ_STATUS reads 00000000 and irq is 0 (expected 00000002 and 1)
+    BENCH FAIL apb: ID: 000 reads 4c444301, expected 4c444302
+
+On the patched RTL all twelve runs pass (bench 17 of 17).
+
+Not checked
+-----------
+
+The rerouted nets keep the kit's spacing, not the clock rule's double
+spacing, to the clock nets; the sign-off ``routing`` check holds ruled nets to
+the LEF's spacing too. No ECO route on another thread count was run.

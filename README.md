@@ -9,20 +9,20 @@ at 891 MHz, with about 50,000 cells and 13 SRAM macros.
 
 ![Routed layout of run route_05, cells coloured by unit](runs/route_05.png)
 
-The block is **signed off**. `make signoff` in a clean clone of main at commit
-d042637 (run signoff_05, layout route_05) ends in SIGNOFF PASS: all 29 checks
-that have something to judge pass, among them setup and hold at every corner
-in both modes, clock-pin slew, slew, IR drop, DRC, LVS, gate-level simulation
-and the mutant bar (26 of 30 caught, 26 needed). `signoff/pending` is empty.
-The project's own checks all pass, the clock-gate check among them. See
-Release 1.1 below.
+Release 1.2 is **signed off**. It is the route_05 layout after ECO 1
+(revision 0x02 in `ID`), which mends a lost `DROPPED` interrupt after a core
+reset. `make signoff` in a clean clone of main at commit e7af6ea (run
+signoff_06) ends in SIGNOFF PASS for both configurations: `kanawha_ldc`
+(route_05, Release 1.1) and `kanawha_ldc_eco1` (the ECO 1 layout), and the
+project's own checks pass on both layouts. `signoff/pending` is empty. See
+Release 1.2 below.
 
 ## Targets and results
 
 Every figure below comes from run signoff_05 (`runs/signoff_05.rst`), which
 judged the route_05 layout rebuilt at commit d042637, unless the row names
-another run. The layout figures are those of signoff_04 at commit 90add6f
-again, to the last digit.
+another run. The ECO 1 layout's figures are in the Release 1.2 section; they
+differ from these only where that section says.
 
 | Target | Limit | Result | Run | State |
 | --- | --- | --- | --- | --- |
@@ -59,15 +59,61 @@ again, to the last digit.
 The macros are abstract views with typical-only Liberty, so their timing,
 power and IR figures are estimates.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 adds checks of the power behaviour and signs the block off. The
-specification now states when each clock gate must stop and each memory may
+Release 1.2 mends review case R20. After a core reset, a statistics beat that
+the ingest drops in the first clk_apb cycles after the release was counted in
+`DROP_COUNT` but set neither `DROPPED` nor `irq`, because the APB bank masked
+the count events until it saw the release and copied the changed count while
+masked. The fix holds the bank's copies of both counts at zero while it sees
+the core in reset, and `ID[7:0]` now gives the layout's revision: 0x01 for
+route_05, 0x02 for ECO 1. `doc/integration.rst` lists the erratum of revision
+0x01 and its workaround.
+
+The change is ECO 1, made the way a signed-off block is changed. `rtl/`, the
+bench, the flow and `signoff/kanawha_ldc.toml` are those of Release 1.1, so
+`make final` still rebuilds route_05 to the last digit. The RTL and bench
+changes are patches in `eco/patches/`, which `make eco1-sources` applies to a
+copy. The bench's new case in `reset_sweep` fails on revision 1 and passes on
+the patched copy (`doc/verification.rst`, "Revision 2"). `eco/eco1.tcl` edits
+route_05's final database by name, places the new cells in the fill's room
+with every start cell locked, routes the rewired nets in a new session, fills
+again and writes the layout (`runs/eco1_01.rst`). `signoff/kanawha_ldc_eco1.toml`
+judges it with the block's limits, the patched design and a `[frozen]` table.
+
+| ECO 1 figure | Result |
+| --- | --- |
+| Cells added, removed, resized, moved | 33, 0, 0, 0 |
+| Nets rerouted | 77 (goal: at most 1,000) |
+| Kept as in route_05 | ports, pins, pin order, outline, placement, clock tree, every wire on V6 and M7 |
+| Setup, func, SS / TT / FF | +36.7 / +188.1 / +265.9 ps (route_05: +36.7 / +188.0 / +267.2 ps) |
+| Hold, func, SS / TT / FF | +32.6 / +20.9 / +9.9 ps (route_05: the same) |
+| Setup, shift, SS | +548.9 ps (route_05: +549.1 ps) |
+| Power on the workload | 97.5636 mW (route_05: 97.5632 mW, estimates) |
+| Mutants, all / control | 26 of 30 / 19 of 20, the same survivors |
+| Router violations, DRC, LVS | 0, 3 of 3, 7 of 7 |
+
+An ECO routed in a new session had not finished before (`runs/eco_02.rst`).
+The cause was the clock tree's non-default rules: read back from the
+database, the ruled clock nets gave the detailed router 72 spacing markers at
+their pins on the unchanged route_05 layout. ECO 1 routes with those rules
+taken off and puts them, and the clock nets' first-route wires, back
+afterwards (`runs/eco1_01.rst`).
+
+What is signed off: the ECO 1 layout of commit e7af6ea, by signoff_06 and the
+release run `signoff run signoff/kanawha_ldc_eco1.toml --release`
+(`runs/release_1.2.rst`). `make eco1-handoff` built its views and read each
+back. Release 1.1's layout, route_05, stays signed off by the same run.
+
+## Release 1.1 (history)
+
+Release 1.1 added checks of the power behaviour and signed the block off. The
+specification states when each clock gate must stop and each memory may
 be enabled (rules G1 to G5 and M1 to M5). The main bench judges the memory
 rules in every run, through macro models that report each macro's pins, and
 an own check judges the clock-gate rules, which the sign-off bench may not
 observe (`doc/verification.rst`, "Power behaviour"). The RTL, constraints,
-flow and mutant draw are those of Release 1.0, so the layout is route_05.
+flow and mutant draw were those of Release 1.0, so the layout was route_05.
 
 The sign-off run is signoff_05 (`runs/signoff_05.rst`): `make signoff
 SIGNOFF_FLAGS=--record` in a clean clone of main at commit d042637 ended in
@@ -80,7 +126,7 @@ in the sign-off run, since only the own clock-gate check sees them, and 25 and
 The release run (`runs/release_1.1.rst`) went on from the same build:
 `signoff run --release` ended in SIGNOFF PASS with 30 checks passed (the
 `record` check among them), and `make handoff` built and read back every view.
-What is signed off: the route_05 layout of commit d042637, by signoff_05 and
+What was signed off: the route_05 layout of commit d042637, by signoff_05 and
 the release run. The clock-gate rules rest on the project's own check, which
 the sign-off command does not count.
 
@@ -137,13 +183,15 @@ OpenROAD flow scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The CI test: model tests, bench, coverage and mutants through `signoff`, the clock-gate check on the RTL and its patched designs, the flow through global placement with its checks, the early sign-off run and the bad-input tests of the own checks |
+| `make test` | The CI test: model tests, bench, coverage and mutants through `signoff`, the ECO 1 bench, the clock-gate check on the RTL and its patched designs, the flow through global placement with its checks, the early sign-off run and the bad-input tests of the own checks |
 | `make bench` | `signoff` lock, design and bench checks on the RTL |
 | `make function` | Bench, coverage and mutants |
 | `make place` | Synthesis, floorplan, power grid and timing-driven placement |
 | `make final` | The layout to GDS: clock trees, routing, post-route repair, ECO stage, fill |
-| `make signoff` | `make final`, the scan shift simulation, the whole `signoff` run and the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make handoff` | The views for chip integration, built from the final layout and read back |
+| `make signoff` | `make final`, the scan shift simulation, the whole `signoff` run and the own checks, then ECO 1 and the same for its layout; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make eco1-bench` | `signoff` lock, design and bench checks on the RTL and bench with the ECO 1 patches |
+| `make eco1-final` | ECO 1 on route_05's final database: edit, place, route, fill, GDS and timing reports |
+| `make handoff` | The views for chip integration, built from route_05 and read back (`make eco1-handoff`: from the ECO 1 layout, Release 1.2) |
 | `make clock-gate` | The clock-gate rules of the specification's power behaviour, in every bench run on the RTL (`make clock-gate-netlist`: on the synthesized and final netlists) |
 | `make test-power-rules` | Each power-behaviour rule, clock gates and memory enables, must fail on a design patched to break it |
 | `make layout-picture` | The layout picture with cells coloured by unit |
