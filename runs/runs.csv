@@ -29,3 +29,7 @@ power_rules_01,2026-12-26,d042637,function,,,,,,,,power-behaviour checks: memory
 signoff_05,2026-12-26,d042637,signoff,0.0367,0.000,0.0099,0,0,7884,55616,make signoff SIGNOFF_FLAGS=--record in a clean clone: route_05 rebuilt with the same figures; SIGNOFF PASS with 29 checks passed; mutants 26 of 30 (mutant 14 caught by memory-enable rule M1) and 19 of 20; gatesim 24 of 24 with the macro models; own checks pass including the clock-gate check (RTL 12 of 12; final netlist 3 of 3); recorded in runs/signoff.csv; 1 h 55 min
 release_1.1,2026-12-26,d042637,release,0.0367,0.000,0.0099,0,0,7884,55616,same build as signoff_05: signoff run --release SIGNOFF PASS with 30 checks passed (record 18 of 18); make handoff built and read back every view (LEF 288 of 288; func SS +35.1/+32.6 ps; shift +549.1/+33.0 ps; model 0.00 ps); 2 h 23 min in all
 clock_gate_02,2026-12-26,586201e,function,,,,,,,,clock-gate check on every bench run of the synthesized and final netlists of the signoff_05 build: 12 of 12 each; the netlist mode fails (G1) on a netlist with the gate of lanes 8 to 11 held open
+eco1_probe,2026-12-26,d042637,detailed_route,,,,,72,,,detailed route of the unchanged route_05 final database in a new session (fill out; one pass): 72 M1/M2 spacing markers all at the 28 clock nets with a non-default rule; with the rules taken off: 0 markers
+eco1_01,2026-12-26,78f90d1,eco1,0.0367,0.000,0.0099,0,0,7887,55649,ECO 1 run 4 on route_05's final database in a new session (six threads; 16 min): 33 cells added; 0 moved or removed; 77 nets rerouted; routed clean (193/28/7/0 markers); clock nets keep their first-route wires; no wire changed on V6 or M7; preview sign-off passed all but rebuilt (stale built file) and record (first run)
+signoff_06,2026-12-26,e7af6ea,signoff,0.0367,0.000,0.0099,0,0,7884,55616,kanawha_ldc in a clean clone (route_05 built by make final at 1300adc with the same inputs; DEF and netlist equal to signoff_05's) then make signoff SIGNOFF_FLAGS=--record at e7af6ea: SIGNOFF PASS with 29 checks passed; mutants 26 of 30 and 19 of 20; own checks pass; 1 h 42 min for both configurations
+signoff_06_eco1,2026-12-26,e7af6ea,signoff,0.0367,0.000,0.0099,0,0,7887,55649,kanawha_ldc_eco1 in the same make signoff: ECO 1 rebuilt byte for byte as eco1_01 run 4; SIGNOFF PASS with 30 checks passed (frozen 8 of 8; goals cells_moved 0 and nets_rerouted 77; equiv 6 of 6); mutants 26 of 30 and 19 of 20; own checks on the ECO layout and patched design pass; recorded in runs/signoff.csv
