@@ -33,3 +33,4 @@ eco1_probe,2026-12-26,d042637,detailed_route,,,,,72,,,detailed route of the unch
 eco1_01,2026-12-26,78f90d1,eco1,0.0367,0.000,0.0099,0,0,7887,55649,ECO 1 run 4 on route_05's final database in a new session (six threads; 16 min): 33 cells added; 0 moved or removed; 77 nets rerouted; routed clean (193/28/7/0 markers); clock nets keep their first-route wires; no wire changed on V6 or M7; preview sign-off passed all but rebuilt (stale built file) and record (first run)
 signoff_06,2026-12-26,e7af6ea,signoff,0.0367,0.000,0.0099,0,0,7884,55616,kanawha_ldc in a clean clone (route_05 built by make final at 1300adc with the same inputs; DEF and netlist equal to signoff_05's) then make signoff SIGNOFF_FLAGS=--record at e7af6ea: SIGNOFF PASS with 29 checks passed; mutants 26 of 30 and 19 of 20; own checks pass; 1 h 42 min for both configurations
 signoff_06_eco1,2026-12-26,e7af6ea,signoff,0.0367,0.000,0.0099,0,0,7887,55649,kanawha_ldc_eco1 in the same make signoff: ECO 1 rebuilt byte for byte as eco1_01 run 4; SIGNOFF PASS with 30 checks passed (frozen 8 of 8; goals cells_moved 0 and nets_rerouted 77; equiv 6 of 6); mutants 26 of 30 and 19 of 20; own checks on the ECO layout and patched design pass; recorded in runs/signoff.csv
+release_1.2,2026-12-26,e7af6ea,release,0.0367,0.000,0.0099,0,0,7887,55649,same build as signoff_06: signoff run signoff/kanawha_ldc_eco1.toml --release SIGNOFF PASS with 31 checks passed (record 18 of 18); make eco1-handoff built and read back every view of the ECO 1 layout (LEF 288 of 288; func SS +35.1/+32.6 ps; shift +548.9/+33.0 ps; model 0.00 ps)
