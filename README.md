@@ -101,9 +101,14 @@ taken off and puts them, and the clock nets' first-route wires, back
 afterwards (`runs/eco1_01.rst`).
 
 What is signed off: the ECO 1 layout of commit e7af6ea, by signoff_06 and the
-release run `signoff run signoff/kanawha_ldc_eco1.toml --release`
-(`runs/release_1.2.rst`). `make eco1-handoff` built its views and read each
-back. Release 1.1's layout, route_05, stays signed off by the same run.
+release run (`runs/release_1.2.rst`). On signoff_06's build, `signoff run
+signoff/kanawha_ldc_eco1.toml --release` ended in SIGNOFF PASS with 31 checks
+passed (`record` 18 of 18), and `make eco1-handoff` built the views and read
+each back. Release 1.1's layout, route_05, passed again in signoff_06. The
+clean clone built route_05 with `make final` at commit 1300adc, whose route_05
+inputs are those of e7af6ea, before `make signoff` ran at e7af6ea, so the run
+took two make calls. The commits after e7af6ea change the CI script, records
+and documents only.
 
 ## Release 1.1 (history)
 
