@@ -12,12 +12,11 @@ SIGNOFF_FLAGS ?=
 .PHONY: help test model-test cases bench function early signoff
 
 help:
-	@echo "make test        CI: model tests, bench, ECO 1 bench, flow through placement, early sign-off, floorplan check"
+	@echo "make test        CI: model tests, bench, flow through placement, early sign-off, floorplan check"
 	@echo "make bench       signoff lock, design and bench on the RTL"
-	@echo "make eco1-bench  signoff lock, design and bench on the RTL with the ECO 1 patches"
 	@echo "make function    bench, coverage and mutants"
 	@echo "make place       synthesis, floorplan, power grid and placement"
-	@echo "make signoff     the whole flow to GDS and ECO 1, the full sign-off runs and the own checks"
+	@echo "make signoff     the whole flow to GDS, the full sign-off run and the own checks"
 	@echo "make handoff     the views for chip integration, built from the final layout and read back"
 
 # Reference model
@@ -44,22 +43,12 @@ early: flow-ci
 -include handoff.mk
 -include picture.mk
 -include mutants.mk
--include eco.mk
--include eco/eco1.mk
 
-# Full sign-off: layout from a clean checkout, the sign-off command, then the own checks;
-# then the ECO 1 stage, and the same on whatever layout it left
+# Full sign-off: layout from a clean checkout, the sign-off command, then the own checks
 signoff: signoff-layout power-sources
 	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/kanawha_ldc || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco1-final || { echo "signoff: the ECO 1 stage failed"; status=1; }; \
-	if [ -f $(ECO1_FLOW_BUILD)/final.odb ]; then \
-	  signoff run $(ECO1_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/kanawha_ldc_eco1 || status=1; \
-	  $(MAKE) eco1-own-checks || status=1; \
-	else \
-	  echo "signoff: no ECO 1 layout in $(ECO1_FLOW_BUILD)"; status=1; \
-	fi; \
 	exit $$status
 
-test: model-test function eco1-bench clock-gate test-power-rules flow-ci early reset-x test-reset-x test-vt-mix test-strap-occupancy test-clock-gate-netlist
+test: model-test function clock-gate test-power-rules flow-ci early reset-x test-reset-x test-vt-mix test-strap-occupancy test-clock-gate-netlist

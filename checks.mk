@@ -4,8 +4,8 @@ CHECKS_BUILD := build/signoff_cfg/checks
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 1
 POWER_SOURCES := build/signoff_cfg/kanawha_ldc.power.toml
 
-# Layout, design and benches that the checks judge: route_05 here, and an ECO's
-# layout where its own target sets them (eco.mk)
+# Layout, design and benches that the checks judge: the flow's final layout here,
+# and a later ECO's layout where its own target under eco/ sets them
 CHECK_FLOW_BUILD = $(FLOW_BUILD)
 FINAL_ODB ?= $(CHECK_FLOW_BUILD)/final.odb
 FINAL_GDS ?= $(CHECK_FLOW_BUILD)/final.gds

@@ -93,8 +93,12 @@ load_ff = 10.0
 top_layer = "M7"
 top_supply_layer = "M7"
 
-# Macro power, estimates on abstract models
+# Power on the workload's solve window, with macro power as estimates on abstract models
 [power]
+mode = "func"
+workload = "test=workload"
+from_ns = "solve_start_ns"
+to_ns = "solve_end_ns"
 macro_mw.fakeram_256x128 = 3.5
 macro_mw.fakeram_256x64 = 2.5
 
@@ -108,3 +112,8 @@ max = 891000
 figure = "die_area_um2"
 min = 59129.0
 max = 59130.0
+
+# Power budget on that window
+[[goal]]
+figure = "power_mw"
+max = 92.0
