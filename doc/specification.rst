@@ -558,9 +558,19 @@ synchronizer. The
 chains 2 to 14 the clk_core ones and chain 15 the clk_pix ones.
 
 Clock gates (``ldc_clock_gate``, an integrated clock gate) turn off each group
-of four lanes, the window and the loader while no pass runs. Their test enable
+of four lanes, the window and the loader while no pass runs, and the clock of
+each targets, gains and codes macro between its accesses. Their test enable
 is ``scan_en``. Each enable includes the core domain's synchronous reset, so
 that gated registers see every reset.
+
+A memory's gate (``u_clock_gate`` in ``ldc_sram_256x128``) opens at each edge
+at which the macro is enabled and at the edge after it. That edge lets the
+macro sample its enable low, so its read data and its pins behave at every
+edge as on a free-running clock. The gate's enable is the macro's enable, or
+its enable at the last edge (a flip-flop cleared in reset), or reset. The
+weights macro is read in nearly every solve cycle and has no gate. The clock
+pin of a 256x128 macro takes 1.345 pJ at each edge in the kit's abstract
+model, about 2.4 mW at 891 MHz, which is why the idle banks are gated.
 
 Power behaviour
 ---------------
@@ -585,9 +595,12 @@ Terms:
   in progress or ended in the last 16 core cycles, and the ingest has taken no
   statistics beat in the last 32 core cycles.
 
-Clock gates: the five gates are ``u_spread_array.quad_slice[q].u_clock_gate``
-for lanes ``4q`` to ``4q + 3`` (``q`` from 0 to 2), and
-``u_window_loader.u_loader_gate`` and ``u_window_loader.u_window_gate``. A gate
+Clock gates: the 17 gates are ``u_spread_array.quad_slice[q].u_clock_gate``
+for lanes ``4q`` to ``4q + 3`` (``q`` from 0 to 2),
+``u_window_loader.u_loader_gate`` and ``u_window_loader.u_window_gate`` (the
+five lane gates), and the twelve memory gates ``u_clock_gate`` of
+``u_stats_ingest.u_targets_bank0`` to ``2``, ``u_gains_bank0`` to ``2``,
+``u_codes_set0_bank0`` to ``2`` and ``u_codes_set1_bank0`` to ``2``. A gate
 runs at a core edge when its gated clock rises at that edge.
 
 .. list-table::
@@ -616,6 +629,11 @@ runs at a core edge when its gated clock rises at that edge.
        drain) a gate may run.
    * - G5
      - Scan: while ``scan_en`` is high every gate runs, whatever its enable.
+   * - G6
+     - Memory gates: a memory gate runs at every core edge at which its macro
+       is enabled and at the edge after each such edge. From edge 5 after
+       release, it runs at no other edge. G1, G2 and G5 hold for these gates
+       as well; G3 and G4 are for the lane gates.
 
 Memories: the 13 macros of "Memories". A macro is enabled at a core edge when
 its ``ce_in`` is high at that edge; it is written when ``we_in`` is high too.

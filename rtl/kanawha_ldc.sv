@@ -236,6 +236,7 @@ module kanawha_ldc #(
     .pix_core_reset_gate_n(pix_core_reset_gate_n),
     .core_reset_n(core_reset_n),
     .core_pix_reset_n(core_pix_reset_n),
+    .test_enable(scan_en),
     .stats_valid(stats_valid),
     .stats_ready(stats_ready),
     .stats_data(stats_data),
@@ -520,6 +521,8 @@ module kanawha_ldc #(
   // Code memories
   ldc_sram_256x128 u_codes_set0_bank0 (
     .clk(clk_core),
+    .reset_n(core_reset_n),
+    .test_enable(scan_en),
     .enable(code_enable[0][0]),
     .write(code_write[0][0]),
     .address(code_address[0][0]),
@@ -529,6 +532,8 @@ module kanawha_ldc #(
 
   ldc_sram_256x128 u_codes_set0_bank1 (
     .clk(clk_core),
+    .reset_n(core_reset_n),
+    .test_enable(scan_en),
     .enable(code_enable[0][1]),
     .write(code_write[0][1]),
     .address(code_address[0][1]),
@@ -538,6 +543,8 @@ module kanawha_ldc #(
 
   ldc_sram_256x128 u_codes_set0_bank2 (
     .clk(clk_core),
+    .reset_n(core_reset_n),
+    .test_enable(scan_en),
     .enable(code_enable[0][2]),
     .write(code_write[0][2]),
     .address(code_address[0][2]),
@@ -547,6 +554,8 @@ module kanawha_ldc #(
 
   ldc_sram_256x128 u_codes_set1_bank0 (
     .clk(clk_core),
+    .reset_n(core_reset_n),
+    .test_enable(scan_en),
     .enable(code_enable[1][0]),
     .write(code_write[1][0]),
     .address(code_address[1][0]),
@@ -556,6 +565,8 @@ module kanawha_ldc #(
 
   ldc_sram_256x128 u_codes_set1_bank1 (
     .clk(clk_core),
+    .reset_n(core_reset_n),
+    .test_enable(scan_en),
     .enable(code_enable[1][1]),
     .write(code_write[1][1]),
     .address(code_address[1][1]),
@@ -565,6 +576,8 @@ module kanawha_ldc #(
 
   ldc_sram_256x128 u_codes_set1_bank2 (
     .clk(clk_core),
+    .reset_n(core_reset_n),
+    .test_enable(scan_en),
     .enable(code_enable[1][2]),
     .write(code_write[1][2]),
     .address(code_address[1][2]),
@@ -575,6 +588,8 @@ module kanawha_ldc #(
   // Gain memories
   ldc_sram_256x128 u_gains_bank0 (
     .clk(clk_core),
+    .reset_n(core_reset_n),
+    .test_enable(scan_en),
     .enable(gain_enable[0]),
     .write(gain_write[0]),
     .address(gain_address[0]),
@@ -584,6 +599,8 @@ module kanawha_ldc #(
 
   ldc_sram_256x128 u_gains_bank1 (
     .clk(clk_core),
+    .reset_n(core_reset_n),
+    .test_enable(scan_en),
     .enable(gain_enable[1]),
     .write(gain_write[1]),
     .address(gain_address[1]),
@@ -593,6 +610,8 @@ module kanawha_ldc #(
 
   ldc_sram_256x128 u_gains_bank2 (
     .clk(clk_core),
+    .reset_n(core_reset_n),
+    .test_enable(scan_en),
     .enable(gain_enable[2]),
     .write(gain_write[2]),
     .address(gain_address[2]),

@@ -2,6 +2,8 @@
 
 module ldc_sram_256x128 (
   input  logic         clk,
+  input  logic         reset_n,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -9,8 +11,31 @@ module ldc_sram_256x128 (
   output logic [127:0] read_data
 );
 
-  fakeram_256x128 u_macro (
+  logic enable_last;
+  logic memory_clk;
+
+  // Hold the enable of the last edge
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      enable_last <= 1'b0;
+    end else begin
+      enable_last <= enable;
+    end
+  end
+
+  // Gate the clock between accesses
+  // The edge after each access still reaches the macro, so that it samples its
+  // enable low and its read data and enable behave as on a free-running clock.
+  // The clock runs through a reset, as the other gates do.
+  ldc_clock_gate u_clock_gate (
     .clk(clk),
+    .enable(enable || enable_last || !reset_n),
+    .test_enable(test_enable),
+    .gated_clk(memory_clk)
+  );
+
+  fakeram_256x128 u_macro (
+    .clk(memory_clk),
     .ce_in(enable),
     .we_in(write),
     .addr_in(address),

@@ -9,6 +9,7 @@ module ldc_stats_ingest (
   input  logic         pix_core_reset_gate_n,
   input  logic         core_reset_n,
   input  logic         core_pix_reset_n,
+  input  logic         test_enable,
   input  logic         stats_valid,
   output logic         stats_ready,
   // Bits 63:46 and 39 of a beat carry no field.
@@ -328,6 +329,8 @@ module ldc_stats_ingest (
 
   ldc_sram_256x128 u_targets_bank0 (
     .clk(clk_core),
+    .reset_n(core_reset_n),
+    .test_enable(scan_en),
     .enable(bank_enable[0]),
     .write(bank_write),
     .address(bank_address),
@@ -337,6 +340,8 @@ module ldc_stats_ingest (
 
   ldc_sram_256x128 u_targets_bank1 (
     .clk(clk_core),
+    .reset_n(core_reset_n),
+    .test_enable(scan_en),
     .enable(bank_enable[1]),
     .write(bank_write),
     .address(bank_address),
@@ -346,6 +351,8 @@ module ldc_stats_ingest (
 
   ldc_sram_256x128 u_targets_bank2 (
     .clk(clk_core),
+    .reset_n(core_reset_n),
+    .test_enable(scan_en),
     .enable(bank_enable[2]),
     .write(bank_write),
     .address(bank_address),

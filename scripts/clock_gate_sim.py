@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock-gate check: the bench's runs with a monitor on the five clock gates
+"""Clock-gate check: the bench's runs with a monitor on the 17 clock gates
 
 The sign-off bench may not name anything inside the design, and the sign-off
 command's gate-level runs rename every internal net, so the clock-gate rules of
@@ -7,8 +7,8 @@ doc/specification.rst ("Power behaviour") are judged here instead. This check
 builds the bench of design.json in Verilator with the project's macro models,
 models of the kit cells written from the kit's Liberty, and
 tests/clock_gating/clock_gate_monitor.sv, which
-it binds into the bench top and connects to the GCLK pin of each gate cell by
-hierarchical name: in the RTL, or in a netlist given with --netlist. It runs
+it binds into the bench top and connects to the GCLK pin of each gate cell,
+and to the enable of each gated memory macro, by hierarchical name: in the RTL, or in a netlist given with --netlist. It runs
 the bench's runs (all, or those given with --run) and fails unless each one
 ends in BENCH PASS with the monitor's PASS.
 
@@ -35,7 +35,13 @@ GATES = (
     "u_spread_array.quad_slice[2].u_clock_gate.u_cell",
     "u_window_loader.u_loader_gate.u_cell",
     "u_window_loader.u_window_gate.u_cell",
-)
+) + tuple(f"{memory}.u_clock_gate.u_cell" for memory in (
+    "u_stats_ingest.u_targets_bank0", "u_stats_ingest.u_targets_bank1", "u_stats_ingest.u_targets_bank2",
+    "u_gains_bank0", "u_gains_bank1", "u_gains_bank2",
+    "u_codes_set0_bank0", "u_codes_set0_bank1", "u_codes_set0_bank2",
+    "u_codes_set1_bank0", "u_codes_set1_bank1", "u_codes_set1_bank2"))
+# Gates from this index on gate a memory macro's clock, in the monitor's order
+FIRST_MEMORY_GATE = 5
 BUILD_LIMIT = 1800
 RUN_LIMIT = 900
 
@@ -82,11 +88,18 @@ def kit_cell_models(work, sources, netlist):
 
 def write_probes(work, netlist):
     path = os.path.join(work, "clock_gate_probes.sv")
-    lines = ["// Written by scripts/clock_gate_sim.py: the GCLK pin of each clock gate",
-             "module ldc_clock_gate_probes (output wire [4:0] gated_clock);"]
+    memories = len(GATES) - FIRST_MEMORY_GATE
+    lines = ["// Written by scripts/clock_gate_sim.py: the GCLK pin of each clock gate and",
+             "// the ce_in pin of each gated memory macro",
+             f"module ldc_clock_gate_probes (output wire [{len(GATES) - 1}:0] gated_clock,",
+             f"                              output wire [{memories - 1}:0] memory_enable);"]
     for index, gate in enumerate(GATES):
         name = f"\\{gate} " if netlist else gate
         lines.append(f"  assign gated_clock[{index}] = kanawha_ldc_tb.dut.{name}.GCLK;")
+    for index, gate in enumerate(GATES[FIRST_MEMORY_GATE:]):
+        macro = gate.replace(".u_clock_gate.u_cell", ".u_macro")
+        name = f"\\{macro} " if netlist else macro
+        lines.append(f"  assign memory_enable[{index}] = kanawha_ldc_tb.dut.{name}.ce_in;")
     lines += ["endmodule", "", "bind kanawha_ldc_tb ldc_clock_gate_monitor u_clock_gate_monitor ();", ""]
     with open(path, "w") as target:
         target.write("\n".join(lines))

@@ -18,11 +18,19 @@ set_wire_rc -clock -layer M5
 
 # Take the memories off their clock nets.
 # The tree builder would put them on a macro tree of their own, clocked well before the registers.
+# A memory behind a clock gate keeps its gate, and the gate comes off the clock net in its place.
 set memory_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
-    lappend memory_clocks [list $inst [$pin getNet]]
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+      set pin [$gate findITerm CLK]
+    } else {
+      set gate ""
+    }
+    lappend memory_clocks [list $inst [$pin getNet] $gate]
     $pin disconnect
   }
 }
@@ -124,8 +132,9 @@ while {[llength $leaves] > 0} {
 puts "cts: $split_count leaves split at a reach of $leaf_reach_limit um"
 
 # Find for each memory the leaf of its clock's register tree nearest its clock pin
+set memory_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
 foreach entry $memory_clocks {
-  lassign $entry inst root
+  lassign $entry inst root gate
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
   set nearest ""
@@ -165,13 +174,21 @@ foreach entry $memory_clocks {
 
   # Drive the memory from a buffer of its own beside the leaf buffer and fed like it.
   # Its clock pin loads 25 fF, as much as a leaf of registers, and on the leaf net it slowed the registers' clock edge.
+  # A gated memory takes its gate there instead, sized up to drive the pin as the buffer would.
   set leaf_buffer [[$nearest getFirstOutput] getInst]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_memory_[$inst getId]"]
-  set net [odb::dbNet_create $block "clknet_memory_[$inst getId]"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
+  if {$gate ne ""} {
+    $gate swapMaster $memory_gate_master
+    [$gate findITerm CLK] connect [[$leaf_buffer findITerm A] getNet]
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    set buffer $gate
+  } else {
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_memory_[$inst getId]"]
+    set net [odb::dbNet_create $block "clknet_memory_[$inst getId]"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+  }
   $buffer setLocation {*}[$leaf_buffer getLocation]
   $buffer setPlacementStatus PLACED
   puts [format "cts: %-45s beside %-28s %6.1f um from its driver" [$inst getName] [$nearest getName] \

@@ -1,9 +1,10 @@
 // Clock-gate monitor for the clock-gate check (scripts/clock_gate_sim.py)
 //
-// Bound into the bench top, it reads the gated clock of each of the five
-// clock gates through ldc_clock_gate_probes, a module that the check writes
-// for the RTL or for a netlist, and judges the rules of doc/specification.rst
-// ("Power behaviour", rules G1 to G4) against the bench's own view of the core: the reset
+// Bound into the bench top, it reads the gated clock of each of the 17
+// clock gates, and the enable of each gated memory, through
+// ldc_clock_gate_probes, a module that the check writes for the RTL or for a
+// netlist, and judges the rules of doc/specification.rst ("Power behaviour",
+// rules G1 to G4 and G6) against the bench's own view of the core: the reset
 // port, the idle and solve states of its memory-enable monitor, the applied
 // and committed configurations and the weights macro's enable. It prints one
 // "clock_gate: MISS" line for each breach (the first 20) and a summary line
@@ -12,7 +13,9 @@
 
 module ldc_clock_gate_monitor;
 
-  localparam int GATES = 5;
+  localparam int GATES = 17;
+  localparam int MEMORIES = 12;
+  localparam int FIRST_MEMORY = 5;        // gates from here on gate a memory's clock
   localparam int QUADS = 3;
   localparam int LOADER = 3;
   localparam int WINDOW = 4;
@@ -22,11 +25,17 @@ module ldc_clock_gate_monitor;
   localparam string GATE_NAME [GATES] = '{
     "u_spread_array.quad_slice[0].u_clock_gate", "u_spread_array.quad_slice[1].u_clock_gate",
     "u_spread_array.quad_slice[2].u_clock_gate", "u_window_loader.u_loader_gate",
-    "u_window_loader.u_window_gate"
+    "u_window_loader.u_window_gate",
+    "u_stats_ingest.u_targets_bank0.u_clock_gate", "u_stats_ingest.u_targets_bank1.u_clock_gate",
+    "u_stats_ingest.u_targets_bank2.u_clock_gate", "u_gains_bank0.u_clock_gate", "u_gains_bank1.u_clock_gate",
+    "u_gains_bank2.u_clock_gate", "u_codes_set0_bank0.u_clock_gate", "u_codes_set0_bank1.u_clock_gate",
+    "u_codes_set0_bank2.u_clock_gate", "u_codes_set1_bank0.u_clock_gate", "u_codes_set1_bank1.u_clock_gate",
+    "u_codes_set1_bank2.u_clock_gate"
   };
 
   wire [GATES-1:0] gated_clock;
-  ldc_clock_gate_probes u_probes (.gated_clock(gated_clock));
+  wire [MEMORIES-1:0] memory_enable;
+  ldc_clock_gate_probes u_probes (.gated_clock(gated_clock), .memory_enable(memory_enable));
 
   bit [GATES-1:0] rose = '0;
   longint running [GATES];
@@ -35,6 +44,11 @@ module ldc_clock_gate_monitor;
   longint reset_checked [GATES];
   longint quad_off_checked [GATES];
   longint pass_checked [GATES];
+  longint access_checked [GATES];
+  longint between_checked [GATES];
+  bit [MEMORIES-1:0] enabled_now = '0;    // enables at this core edge and the one before
+  bit [MEMORIES-1:0] enabled_before = '0;
+  bit [MEMORIES-1:0] enabled_at_edge = '0;
   longint quiet_edges = 0;
   int misses = 0;
   bit checked = 1'b0;
@@ -42,6 +56,9 @@ module ldc_clock_gate_monitor;
   for (genvar g = 0; g < GATES; g++) begin : edge_flag
     always @(posedge gated_clock[g]) rose[g] = 1'b1;
   end
+
+  // Sample each memory's enable at the core edge, before the edge updates it
+  always @(posedge kanawha_ldc_tb.clk_core) enabled_at_edge <= memory_enable;
 
   function automatic void miss(string text);
     misses++;
@@ -59,6 +76,8 @@ module ldc_clock_gate_monitor;
     if (kanawha_ldc_tb.checks_on) begin
       checked = 1'b1;
       quiet_edges = kanawha_ldc_tb.core_quiet ? quiet_edges + 1 : 0;
+      enabled_before = enabled_now;
+      enabled_now = enabled_at_edge;
       for (int g = 0; g < GATES; g++) begin
         if (rose[g]) running[g]++;
         else stopped[g]++;
@@ -90,11 +109,26 @@ module ldc_clock_gate_monitor;
         // group of lanes only if it has a column in the panel
         if (kanawha_ldc_tb.rst_core_n && kanawha_ldc_tb.core_solving
             && ldc_macro_probe_pkg::enable[ldc_macro_probe_pkg::MACROS - 1]
-            && (g >= QUADS || panel_width(kanawha_ldc_tb.applied_config) > 4 * g)) begin
+            && (g == LOADER || g == WINDOW || (g < QUADS && panel_width(kanawha_ldc_tb.applied_config) > 4 * g))) begin
           pass_checked[g]++;
           if (!rose[g])
             miss($sformatf("G4: %s is stopped at core cycle %0d while the weights macro is read for a group",
                            GATE_NAME[g], kanawha_ldc_tb.core_cycle));
+        end
+        // A memory's gate: running at its accesses and the edge after each, stopped between them
+        if (g >= FIRST_MEMORY) begin
+          if (enabled_now[g - FIRST_MEMORY] || enabled_before[g - FIRST_MEMORY]) begin
+            access_checked[g]++;
+            if (!rose[g])
+              miss($sformatf("G6: %s is stopped at core cycle %0d, %0s",
+                             GATE_NAME[g], kanawha_ldc_tb.core_cycle,
+                             enabled_now[g - FIRST_MEMORY] ? "where its memory is enabled" : "the edge after its memory was enabled"));
+          end else if (kanawha_ldc_tb.rst_core_n && kanawha_ldc_tb.core_release_edges >= RELEASE_STOP_EDGE) begin
+            between_checked[g]++;
+            if (rose[g])
+              miss($sformatf("G6: %s runs at core cycle %0d, where its memory was enabled neither at this edge nor at the one before",
+                             GATE_NAME[g], kanawha_ldc_tb.core_cycle));
+          end
         end
       end
     end
@@ -102,9 +136,14 @@ module ldc_clock_gate_monitor;
   end
 
   final begin
-    for (int g = 0; g < GATES; g++)
-      $display("clock_gate: %-42s running %0d, stopped %0d; judged idle %0d, reset %0d, out of panel %0d, group %0d",
-               GATE_NAME[g], running[g], stopped[g], idle_checked[g], reset_checked[g], quad_off_checked[g], pass_checked[g]);
+    for (int g = 0; g < GATES; g++) begin
+      if (g < FIRST_MEMORY)
+        $display("clock_gate: %-44s running %0d, stopped %0d; judged idle %0d, reset %0d, out of panel %0d, group %0d",
+                 GATE_NAME[g], running[g], stopped[g], idle_checked[g], reset_checked[g], quad_off_checked[g], pass_checked[g]);
+      else
+        $display("clock_gate: %-44s running %0d, stopped %0d; judged idle %0d, reset %0d, access %0d, between accesses %0d",
+                 GATE_NAME[g], running[g], stopped[g], idle_checked[g], reset_checked[g], access_checked[g], between_checked[g]);
+    end
     if (!checked) $display("clock_gate: FAIL no edge was judged");
     else if (misses > 0) $display("clock_gate: FAIL %0d misses", misses);
     else $display("clock_gate: PASS");
