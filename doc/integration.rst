@@ -20,7 +20,9 @@ Release 1.2 is that layout after ECO 1 (revision 0x02, "Errata" below). ECO 1
 added 33 cells in the room of the fill and rerouted 77 nets. The pins, pin
 order, outline, placement of every other cell, clock tree, supply grid and
 every wire on V6 and M7 are those of route_05, so what these notes say of
-route_05 holds for it too. Build its views with ``make eco1-handoff``.
+route_05 holds for it too. Its views are built at commit e7af6ea with
+``make final``, ``make eco1-final`` and ``make eco1-handoff``. Main has since
+folded ECO 1 into its source and builds one layout.
 
 Pins
 ----
@@ -449,8 +451,13 @@ found no shape on M8, M9, V7, V8 or V9 (``runs/route_05.rst``).
 Errata
 ------
 
-Read ``ID[7:0]`` to tell the revisions apart (``doc/interface.rst``,
-"Register map").
+Read ``ID[7:0]`` to tell the design revisions apart (``doc/interface.rst``,
+"Register map"). Releases 1.2 and 1.3 both read 0x02: they differ in layout
+and power, not in function. Tell their views apart by the twelve memory clock
+gates, which only Release 1.3 has: its netlists hold the cells
+``u_gains_bank0.u_clock_gate.u_cell`` and so on, Release 1.2's do not. The
+release records list the SHA-256 of each view (``runs/release_1.2.rst``,
+``runs/release_1.3.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -298,7 +298,7 @@ Registers are 32 bits wide. Reserved bits read 0 and ignore writes. Rows marked
      - ID
      - RO
      - 0x4C444302
-     - [31:8] block identifier (0x4C4443), [7:0] revision of the layout
+     - [31:8] block identifier (0x4C4443), [7:0] design revision
    * - 0x004
      - CTRL
      - RW config
@@ -383,10 +383,13 @@ reset too: a beat dropped just after ``rst_core_n`` is released sets
 ``DROPPED``, while the clearing of both counts by the reset itself sets
 neither bit.
 
-The revision in ``ID[7:0]`` tells the layouts apart. Revision 0x01 is the
-route_05 layout of Release 1.1, and revision 0x02 is that layout after ECO 1,
-which mends the interrupt erratum of revision 0x01 (see the integration notes,
-"Errata"). ``BUSY`` is high while a solve
+``ID[7:0]`` is the design revision: it counts changes of the function that
+software can see, not new layouts. Revision 0x01 is the design of Release 1.1.
+Revision 0x02 mends the interrupt erratum of revision 0x01 (see the
+integration notes, "Errata"). Release 1.2 (route_05 after ECO 1) and Release
+1.3 (a new layout with lower power) both read 0x02, because their function
+and register map are the same. The integration notes say how to tell their
+views apart. ``BUSY`` is high while a solve
 runs. ``CORE_RESET`` is high while the core domain is in reset. ``RESTORED`` is
 set when the block has re-sent the configuration after a core reset.
 

@@ -188,15 +188,13 @@ registers and memories start from random values.
 Revision 2 (ECO 1)
 ~~~~~~~~~~~~~~~~~~
 
-Revision 2 is the RTL of ``rtl/`` with the patch ``eco/patches/ldc_apb_regs.sv.patch``
-applied, and its bench is ``tb/`` with ``eco/patches/kanawha_ldc_tb.sv.patch``.
-``make eco1-sources`` applies them to a copy under ``build/eco1/src`` and
-writes ``build/eco1/design.json``, which ``signoff/kanawha_ldc_eco1.toml``
-names. ``make eco1-bench`` runs the lock, design and bench checks on it, in CI
-too. The patched bench expects ``ID`` to read 0x4C444302 and adds the
-interrupt case of ``reset_sweep`` above (review case R20).
+Revision 2 mends review case R20 (``rtl/ldc_apb_regs.sv``). Release 1.2 made
+it as ECO 1, with its RTL and bench changes as patches at commit e7af6ea;
+main has them folded in, and the bench with the new case of ``reset_sweep``
+is now the locked ``tb/kanawha_ldc_tb.sv``. The bench expects ``ID`` to read
+0x4C444302 and adds the interrupt case of ``reset_sweep`` above.
 
-On revision 1 the patched bench fails, in ``reset_sweep`` with the defect's
+On revision 1 this bench fails, in ``reset_sweep`` with the defect's
 own line at eight phases before the bench stops, and in ``apb`` on the ``ID``
 value::
 

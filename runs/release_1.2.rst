@@ -148,3 +148,23 @@ CI run during the first, the hand-off during the second); signoff_05 read
 24.3 s on a quieter machine. The patched synthesis maps the flattened
 design as one network, so its cell count moved by 241 although only 24
 registers gained a reset term; ``equiv`` compares register by register.
+
+Views
+-----
+
+SHA-256 of the views that ``make eco1-handoff`` built on signoff_06's build,
+taken after the release run so that the chip team can tell Release 1.2's
+views from later ones:
+
+.. code-block:: text
+
+   ce684dafedf532d83490bd9c6071b1373b03726d5269531d6afe086d48602bb0  kanawha_ldc.ff.lib
+   61250d759f943804e2b328ca4650a0cfe33ce227d7ddfcf08ffe9fc650d8fbb9  kanawha_ldc.func.sdc
+   26c4685b075bf5937482dd68bc3f326246d69e88325f1fd9fbc40f460e9fb66f  kanawha_ldc.gds
+   d4ba586677e24970deefd030d92f073874a336dbd988083dc0a45fdaf71125d3  kanawha_ldc.lef
+   d71a692c377a0c7bb8870e17f2651fbcf3d2aab194af64997c1098c3e873ad52  kanawha_ldc.lvs.v
+   37ba8a4fae2df82fd8cd3163ed5c61811c3295b455adab6b389fc04235ccb056  kanawha_ldc.shift.sdc
+   f20771948e7e60ad339fc3eebb4876f122d1477722d32a41d7062226dfa319a3  kanawha_ldc.spef
+   f2f252c5ebdf9c42df3fa46006a2af320eb06254a1656184a6b7335e429f29f3  kanawha_ldc.ss.lib
+   2053251686bd285e3887f0e3eaebaf7124d05febac1d2eccea5ecb0992ec93c7  kanawha_ldc.tt.lib
+   0bd2cdb7d922e7307aa6c3024236786af5a7b4a507a6797d7f570630d667eb9d  kanawha_ldc.v

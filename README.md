@@ -17,6 +17,12 @@ signoff_06) ends in SIGNOFF PASS for both configurations: `kanawha_ldc`
 project's own checks pass on both layouts. `signoff/pending` is empty. See
 Release 1.2 below.
 
+Main has since folded ECO 1 into its source: `rtl/` is revision 0x02, and
+`make signoff` builds and judges one layout with one configuration,
+`signoff/kanawha_ldc.toml`. Release 1.3, a new layout of the same design for
+the chip's power budget of at most 92.0 mW on the workload, is under way.
+Until it is signed off, Release 1.2 is the hand-off.
+
 ## Targets and results
 
 Every figure below comes from run signoff_05 (`runs/signoff_05.rst`), which
@@ -110,6 +116,14 @@ inputs are those of e7af6ea, before `make signoff` ran at e7af6ea, so the run
 took two make calls. The commits after e7af6ea change the CI script, records
 and documents only.
 
+Release 1.2 stays buildable at its sign-off commit e7af6ea: there `make
+final`, `make eco1-final` and `make eco1-handoff` rebuild its layout and views,
+and `runs/release_1.2.rst` holds its sign-off evidence and the SHA-256 of its
+views. A sign-off run at that commit now fails `lock`, because the locked
+bench and limits have moved on: `signoff lock` in a clone of e7af6ea reads
+LOCK FAIL on `signoff/kanawha_ldc.limits.toml` (the power budget) and
+`tb/kanawha_ldc_tb.sv` (Release 1.2's bench, now locked with ECO 1's case).
+
 ## Release 1.1 (history)
 
 Release 1.1 added checks of the power behaviour and signed the block off. The
@@ -188,15 +202,13 @@ OpenROAD flow scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The CI test: model tests, bench, coverage and mutants through `signoff`, the ECO 1 bench, the clock-gate check on the RTL and its patched designs, the flow through global placement with its checks, the early sign-off run and the bad-input tests of the own checks |
+| `make test` | The CI test: model tests, bench, coverage and mutants through `signoff`, the clock-gate check on the RTL and its patched designs, the flow through global placement with its checks, the early sign-off run and the bad-input tests of the own checks |
 | `make bench` | `signoff` lock, design and bench checks on the RTL |
 | `make function` | Bench, coverage and mutants |
 | `make place` | Synthesis, floorplan, power grid and timing-driven placement |
 | `make final` | The layout to GDS: clock trees, routing, post-route repair, ECO stage, fill |
-| `make signoff` | `make final`, the scan shift simulation, the whole `signoff` run and the own checks, then ECO 1 and the same for its layout; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make eco1-bench` | `signoff` lock, design and bench checks on the RTL and bench with the ECO 1 patches |
-| `make eco1-final` | ECO 1 on route_05's final database: edit, place, route, fill, GDS and timing reports |
-| `make handoff` | The views for chip integration, built from route_05 and read back (`make eco1-handoff`: from the ECO 1 layout, Release 1.2) |
+| `make signoff` | `make final`, the scan shift simulation, the whole `signoff` run and the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make handoff` | The views for chip integration, built from the final layout and read back |
 | `make clock-gate` | The clock-gate rules of the specification's power behaviour, in every bench run on the RTL (`make clock-gate-netlist`: on the synthesized and final netlists) |
 | `make test-power-rules` | Each power-behaviour rule, clock gates and memory enables, must fail on a design patched to break it |
 | `make layout-picture` | The layout picture with cells coloured by unit |
