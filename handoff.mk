@@ -15,7 +15,8 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/kanawha_ldc.,gds v lvs.v lef spef fu
 handoff_run = $(HANDOFF_ENV) $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1 || (tail -20 $(HANDOFF_LOGS)/$(2).log; exit 1); \
   grep -E '^handoff' $(HANDOFF_LOGS)/$(2).log
 
-.PHONY: handoff handoff-views handoff-lef handoff-sdc handoff-liberty handoff-reports handoff-check test-handoff
+.PHONY: handoff handoff-views handoff-lef handoff-sdc handoff-liberty handoff-reports handoff-check test-handoff \
+  handoff-pins pin-table-release test-pin-table
 
 # Build every view, read each back, and fail on a missing or empty view
 handoff: handoff-check
@@ -37,6 +38,13 @@ handoff-lef: handoff-views
 	python3 scripts/handoff_lef.py $(HANDOFF_WORK)/kanawha_ldc.abstract.lef --outline $(HANDOFF_WORK)/outline.txt \
 	  --source $(FLOW_BUILD)/final.odb --out $(HANDOFF_DIR)/kanawha_ldc.lef
 
+# Hold the new LEF to Release 1.2's pins, where the chip's top level is routed
+PIN_TABLE := tests/cases/release_1.2_pins.tsv
+PIN_TABLE_BUILD := build/pin_table
+
+handoff-pins: handoff-lef
+	python3 scripts/pin_table.py $(HANDOFF_DIR)/kanawha_ldc.lef --compare $(PIN_TABLE)
+
 # Standalone constraints of each mode
 handoff-sdc: handoff-views
 	$(call handoff_run,HANDOFF_MODE=func $(OPENROAD) flow/kanawha_ldc/handoff_sdc.tcl,sdc_func)
@@ -56,7 +64,7 @@ handoff-reports: handoff-views
 	cat $(HANDOFF_DIR)/reports/strap_occupancy.rpt
 
 # Read each view back in the tool that uses it
-handoff-check: handoff-lef handoff-liberty handoff-reports
+handoff-check: handoff-lef handoff-pins handoff-liberty handoff-reports
 	@echo "handoff: netlist cells, simulation $$(grep -c -E '^ *(FILLER|DECAP|TAPCELL)' $(HANDOFF_DIR)/kanawha_ldc.v || true) physical-only, LVS $$(grep -c -E '^ *(FILLER|DECAP|TAPCELL)' $(HANDOFF_DIR)/kanawha_ldc.lvs.v) physical-only"
 	! grep -q -E '^ *(FILLER|DECAP|TAPCELL)' $(HANDOFF_DIR)/kanawha_ldc.v
 	grep -q -E '^ *(FILLER|DECAP|TAPCELL)' $(HANDOFF_DIR)/kanawha_ldc.lvs.v
@@ -79,3 +87,37 @@ test-handoff: handoff-lef
 	grep -E '^handoff_check_lef: (MISS|FAIL)' $(HANDOFF_DIR)/tests/handoff_lef_bad.log
 	grep -q '^handoff_check_lef: MISS pin drive_data\[5\] is missing from the LEF' $(HANDOFF_DIR)/tests/handoff_lef_bad.log
 	@echo "test-handoff: the abstract check failed on a LEF without drive_data[5], as expected"
+
+# Write the pin table again from Release 1.2's LEF, given as RELEASE_LEF, and compare that LEF with it
+pin-table-release:
+	$(if $(RELEASE_LEF),,$(error give RELEASE_LEF=the kanawha_ldc.lef of Release 1.2's hand-off))
+	mkdir -p $(PIN_TABLE_BUILD)
+	cp $(RELEASE_LEF) $(PIN_TABLE_BUILD)/release_1.2.lef
+	python3 scripts/pin_table.py $(PIN_TABLE_BUILD)/release_1.2.lef --write $(PIN_TABLE) --origin "Release 1.2's LEF"
+	python3 scripts/pin_table.py $(PIN_TABLE_BUILD)/release_1.2.lef --compare $(PIN_TABLE)
+
+# The pin compare must pass on a LEF against its own table and fail on bad copies of that LEF.
+# PIN_TABLE_LEF is the good LEF, by default the hand-off's, which this target does not build.
+PIN_TABLE_LEF ?= $(HANDOFF_DIR)/kanawha_ldc.lef
+PIN_TABLE_TESTS := $(PIN_TABLE_BUILD)/tests
+
+test-pin-table: $(PLATFORM_STAMP)
+	rm -rf $(PIN_TABLE_TESTS)
+	mkdir -p $(PIN_TABLE_TESTS)
+	python3 scripts/pin_table.py $(PIN_TABLE_LEF) --write $(PIN_TABLE_TESTS)/good.tsv --origin "the LEF under test"
+	python3 scripts/pin_table.py $(PIN_TABLE_LEF) --compare $(PIN_TABLE_TESTS)/good.tsv
+	for case in moved_removed extra_resized truncated malformed; do \
+	  echo "test-pin-table: case $$case"; \
+	  python3 tests/cases/pin_table_bad.py $(PIN_TABLE_LEF) --case $$case --tracks $(PLATFORM_BUILD)/make_tracks.tcl \
+	    --out $(PIN_TABLE_TESTS)/$$case.lef --expected $(PIN_TABLE_TESTS)/$$case.expected; \
+	  if python3 scripts/pin_table.py $(PIN_TABLE_TESTS)/$$case.lef --compare $(PIN_TABLE_TESTS)/good.tsv > $(PIN_TABLE_TESTS)/$$case.log 2>&1; then \
+	    cat $(PIN_TABLE_TESTS)/$$case.log; echo "test-pin-table: the compare passed the $$case LEF"; exit 1; \
+	  fi; \
+	  grep -E '^pin_table: (MISSING|EXTRA|CHANGED|FAIL)' $(PIN_TABLE_TESTS)/$$case.log | tee $(PIN_TABLE_TESTS)/$$case.found; \
+	  diff <(sort $(PIN_TABLE_TESTS)/$$case.expected) <(sort $(PIN_TABLE_TESTS)/$$case.found); \
+	done
+	@echo "test-pin-table: case empty_table"
+	grep -v -P '^pin\t' $(PIN_TABLE_TESTS)/good.tsv > $(PIN_TABLE_TESTS)/empty_table.tsv
+	! python3 scripts/pin_table.py $(PIN_TABLE_LEF) --compare $(PIN_TABLE_TESTS)/empty_table.tsv > $(PIN_TABLE_TESTS)/empty_table.log 2>&1
+	grep -x 'pin_table: FAIL, $(PIN_TABLE_TESTS)/empty_table.tsv has no pins' $(PIN_TABLE_TESTS)/empty_table.log
+	@echo "test-pin-table: the compare failed on every bad LEF and the empty table with the expected lines"
