@@ -135,3 +135,9 @@ built = "build/signoff_cfg/kanawha_ldc.power.toml"
 module = "ldc_window_loader"
 text = ["end else if (read_lost) begin"]
 reason = "a code read and a code write meet on one macro only if a pass reads a set within 8 + LANES cycles of the previous pass's last write to it, and a pass first reads a row at least 90 cycles after its start, so the retry after a lost read is never taken"
+
+# Setup margin kept through power recovery
+# Release 1.2 had +36.7 ps at SS; recovery may spend some of it, not all.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
