@@ -305,8 +305,9 @@ Design review coverage
 Power behaviour
 ---------------
 
-The specification's "Power behaviour" gives rules for the five clock gates
-(G1 to G5) and the 13 memories (M1 to M5). Two monitors judge them, because
+The specification's "Power behaviour" gives rules for the 17 clock gates
+(G1 to G6: five lane gates and twelve memory gates) and the 13 memories (M1
+to M5). Two monitors judge them, because
 the sign-off command limits what its bench may see:
 
 * Its ``design`` check refuses a bench that names anything inside the design.
@@ -400,10 +401,12 @@ cell, and ``tests/clock_gating/clock_gate_monitor.sv``. The script binds that
 monitor into the bench top and connects it to the ``GCLK`` pin of each gate
 cell (``u_spread_array.quad_slice[q].u_clock_gate.u_cell``,
 ``u_window_loader.u_loader_gate.u_cell``,
-``u_window_loader.u_window_gate.u_cell``) by hierarchical name. It then runs
-all 12 runs of ``design.json``. The monitor takes the bench's idle and
-solve states (``core_quiet``, ``core_solving``), the reset port, the applied
-and committed panel widths and the weights macro's enable. One picosecond
+``u_window_loader.u_window_gate.u_cell`` and the twelve memory gates
+``u_<memory>.u_clock_gate.u_cell``), and to the ``ce_in`` pin of each gated
+macro, by hierarchical name. It then runs all 12 runs of ``design.json``. The
+monitor takes the bench's idle and solve states (``core_quiet``,
+``core_solving``), the reset port, the applied and committed panel widths and
+the weights macro's enable. One picosecond
 after each falling clk_core edge it judges:
 
 .. list-table::
@@ -426,8 +429,15 @@ after each falling clk_core edge it judges:
      - At every edge at which the weights macro is enabled while a solve is
        expected, the loader and window gates run, and so does each group of
        lanes with ``4q`` below the applied width.
+   * - G6
+     - A memory gate runs at every edge at which its macro's ``ce_in`` was
+       high, and at the edge after; from edge 5 after release, while
+       ``rst_core_n`` is high, it runs at no other edge. The enable is sampled
+       at the core edge, before the edge changes it.
 
-G5 (scan) is not judged: every run holds ``scan_en`` at 0. A run passes when
+G1 and G2 are judged on all 17 gates, G3 and G4 on the lane gates. G5 (scan)
+is not judged here: every run holds ``scan_en`` at 0. The scan shift
+simulation judges it on the routed netlist (``doc/signoff.rst``). A run passes when
 the bench prints ``BENCH PASS``, with its memory rules, and the monitor
 prints ``clock_gate: PASS``. The monitor prints each gate's running and
 stopped cycles and the edges judged under each rule. ``make test`` runs the
@@ -459,7 +469,7 @@ fails with that rule's line. ``make test`` runs it.
 
    * - Rule
      - Patch
-     - Failing line (run ``power_rules_01``)
+     - Failing line (run ``power_rules_01``; G6: ``power_02``)
    * - G1
      - Test enable of lanes 8 to 11 tied to 1 (as mutant 17)
      - ``MISS G1: u_spread_array.quad_slice[2].u_clock_gate runs at core cycle
@@ -477,6 +487,15 @@ fails with that rule's line. ``make test`` runs it.
      - A group of lanes is enabled only if ``W > 4q + 4``
      - ``MISS G4: u_spread_array.quad_slice[0].u_clock_gate is stopped at core
        cycle 58537 while the weights macro is read for a group``
+   * - G6
+     - The memory gates' enable tied to 1
+     - ``MISS G6: u_stats_ingest.u_targets_bank0.u_clock_gate runs at core
+       cycle 51, where its memory was enabled neither at this edge nor at the
+       one before``
+   * - G6
+     - The memory gates' enable without the edge after an access
+     - ``MISS G6: u_gains_bank0.u_clock_gate is stopped at core cycle 2186,
+       the edge after its memory was enabled``
    * - M1
      - The weights macro's ``ce_in`` tied to 1
      - ``memory enable M1: u_weights is enabled at core cycle 5, 4 edges into
