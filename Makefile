@@ -43,6 +43,7 @@ early: flow-ci
 -include handoff.mk
 -include picture.mk
 -include mutants.mk
+-include power.mk
 
 # Full sign-off: layout from a clean checkout, the sign-off command, then the own checks
 signoff: signoff-layout power-sources
