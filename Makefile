@@ -44,6 +44,7 @@ early: flow-ci
 -include picture.mk
 -include mutants.mk
 -include power.mk
+-include eco_route.mk
 
 # Full sign-off: layout from a clean checkout, the sign-off command, then the own checks
 signoff: signoff-layout power-sources

@@ -31,7 +31,7 @@ ROUTE_HASH := $(call stage_hash,$(FLOW_COMMON) flow/kanawha_ldc/route.tcl,$(GLOB
 GDS_FILES := flow/common/stream_gds.py flow/common/gds_image.py scripts/layer_census.py
 ECO_FILES := flow/kanawha_ldc/extract.tcl flow/kanawha_ldc/eco_round.tcl
 POST_ROUTE_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) $(ECO_FILES) flow/kanawha_ldc/post_route.tcl,$(ROUTE_HASH))
-ECO_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) $(ECO_FILES) flow/kanawha_ldc/eco.tcl,$(POST_ROUTE_HASH))
+ECO_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) $(ECO_FILES) flow/common/eco_route.tcl flow/kanawha_ldc/eco.tcl,$(POST_ROUTE_HASH))
 FINISH_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) $(REPORT_FILES) $(GDS_FILES) flow/kanawha_ldc/finish.tcl,$(ECO_HASH))
 
 PLATFORM_STAMP := $(PLATFORM_BUILD)/stack.$(PLATFORM_HASH)

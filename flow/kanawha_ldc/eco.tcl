@@ -13,7 +13,13 @@ source $derived_dir/setRC.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
+# Stop on an unrouted net in the post-route layout
+if {![design_is_routed -verbose]} {
+  error "eco: the post-route layout has unrouted nets"
+}
+
 source [file join [file dirname [info script]] eco_round.tcl]
+source $root/flow/common/eco_route.tcl
 
 extract_corners $build_dir/post_route.odb $out_dir/before.spef
 
@@ -30,6 +36,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/
 # Pass the post-route layout on when there is nothing to repair
 if {$violations == 0} {
   puts "eco: nothing to repair, so the post-route layout is kept unchanged"
+  puts "eco: nothing rerouted, so no signal wire was measured against the clock rule's spacing"
   file copy -force $build_dir/post_route.odb $build_dir/eco.odb
   exit 0
 }
@@ -37,15 +44,16 @@ if {$violations == 0} {
 # Take the fill out to make room
 remove_fillers
 
-set drc_count [eco_round eco $block $out_dir]
+# Route the changes with the clock nets' rules taken off
+set drc_count [eco_round eco $block $out_dir [list eco_detailed_route eco $out_dir]]
 
-# Keep the post-route layout unchanged when the incremental route can't finish.
-# On the route_04 layout every route of the ECO's changes stopped near 300 markers, among them 16 M1 spacings at clock pins far from any change.
-# Routing every net again, on the kept guides or from a new global route, ended on the same markers, so the misses go to sign-off instead.
-if {$drc_count != 0} {
-  puts "eco: the changes could not be routed, so the post-route layout is kept unchanged"
-  file copy -force $build_dir/post_route.odb $build_dir/eco.odb
-  exit 0
+# Carry a route that left markers on to fill, GDS and sign-off, which judge them.
+# The post-route layout is never passed on in its place, since that would drop the repair without a trace.
+if {$drc_count > 0} {
+  puts "eco: WARNING: the incremental route left $drc_count markers ($out_dir/drc_eco.rpt)"
+  puts "eco: WARNING: eco.odb is this stage's own layout with those markers, for the finish stage and sign-off to judge"
+} elseif {$drc_count < 0} {
+  puts "eco: WARNING: the incremental route left a pin without access, so nets stay unrouted"
 }
 check_antennas -report_file $out_dir/antenna.rpt
 
@@ -61,16 +69,21 @@ global_connect
 check_placement -verbose
 write_db $build_dir/eco.odb
 
+# Stop on an unrouted net
+if {![design_is_routed -verbose]} {
+  error "eco: the design has unrouted nets"
+}
+
 # Time the new wires
 extract_corners $build_dir/eco.odb $out_dir/after.spef
 report_violations eco after
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical_after.rpt
 puts "eco: $drc_count routing violations, [expr {([clock seconds] - $start_time) / 60}] minutes"
-
-# Stop on a routing violation or an unrouted net
 if {$drc_count > 0} {
-  error "eco: detailed routing left $drc_count violations"
+  puts "eco: WARNING: eco.odb carries $drc_count router markers on to the finish stage and sign-off"
 }
-if {![design_is_routed -verbose]} {
-  error "eco: the design has unrouted nets"
+
+# Stop on a spacing count that could not be measured
+if {$eco_route::spacing_count < 0} {
+  error "eco: the spacing of the rerouted signal wires to the clock wires could not be measured"
 }

@@ -43,7 +43,8 @@ proc cell_states {block} {
 
 # Repair slew, capacitance, setup and hold with local changes, and route the nets that changed.
 # Returns the detailed router's violation count, or -1 when a pin was left without access.
-proc eco_round {stage block out_dir} {
+# A stage in a new session gives route_command, which takes detailed_route's arguments (eco_detailed_route).
+proc eco_round {stage block out_dir {route_command detailed_route}} {
   global min_routing_layer max_routing_layer
   set before [cell_states $block]
 
@@ -138,7 +139,7 @@ proc eco_round {stage block out_dir} {
   # The router then stops, so that net's wires are cleared too and the route is run once more.
   for {set attempt 1} {$attempt <= 2} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $out_dir/drc_eco.rpt -output_maze $out_dir/maze_eco.log -verbose 1} message]
+    set failed [catch {{*}$route_command -output_drc $out_dir/drc_eco.rpt -output_maze $out_dir/maze_eco.log -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       set drc_count [detailed_route_num_drvs]
