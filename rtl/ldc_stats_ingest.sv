@@ -330,7 +330,7 @@ module ldc_stats_ingest (
   ldc_sram_256x128 u_targets_bank0 (
     .clk(clk_core),
     .reset_n(core_reset_n),
-    .test_enable(scan_en),
+    .test_enable(test_enable),
     .enable(bank_enable[0]),
     .write(bank_write),
     .address(bank_address),
@@ -341,7 +341,7 @@ module ldc_stats_ingest (
   ldc_sram_256x128 u_targets_bank1 (
     .clk(clk_core),
     .reset_n(core_reset_n),
-    .test_enable(scan_en),
+    .test_enable(test_enable),
     .enable(bank_enable[1]),
     .write(bank_write),
     .address(bank_address),
@@ -352,7 +352,7 @@ module ldc_stats_ingest (
   ldc_sram_256x128 u_targets_bank2 (
     .clk(clk_core),
     .reset_n(core_reset_n),
-    .test_enable(scan_en),
+    .test_enable(test_enable),
     .enable(bank_enable[2]),
     .write(bank_write),
     .address(bank_address),
