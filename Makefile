@@ -53,4 +53,4 @@ signoff: signoff-layout power-sources
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-test: model-test function clock-gate test-power-rules flow-ci early reset-x test-reset-x test-vt-mix test-strap-occupancy test-clock-gate-netlist
+test: model-test lint-implicit test-lint-implicit function clock-gate test-power-rules flow-ci early reset-x test-reset-x test-vt-mix test-strap-occupancy test-clock-gate-netlist

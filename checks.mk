@@ -14,7 +14,7 @@ CHECK_DESIGN := design.json
 RESET_X_BENCH := tests/reset_x/reset_x_tb.sv
 CHECK_JOBS ?= 4
 
-.PHONY: own-checks reset-x vt-mix layer-census clock-gate clock-gate-netlist test-own-checks test-reset-x test-vt-mix test-strap-occupancy test-power-rules test-clock-gate-netlist power-sources
+.PHONY: lint-implicit test-lint-implicit own-checks reset-x vt-mix layer-census clock-gate clock-gate-netlist test-own-checks test-reset-x test-vt-mix test-strap-occupancy test-power-rules test-clock-gate-netlist power-sources
 
 reset_x_command = python3 scripts/reset_x_sim.py --design $(CHECK_DESIGN) --bench $(RESET_X_BENCH) \
 	--work $(CHECKS_BUILD)/reset_x 2>&1 | tee $(CHECKS_BUILD)/reset_x.log
@@ -127,3 +127,16 @@ test-strap-occupancy: $(PDN_STAMP)
 	grep -E '^strap_bad' $(CHECKS_BUILD)/tests/strap_bad_edit.log
 	grep -E '^M7 .*MISS' $(CHECKS_BUILD)/tests/strap_bad.log
 	@echo "test-strap-occupancy: the check failed on a grid with extra M7 straps, as expected"
+
+# No implicit net in the RTL
+lint-implicit:
+	python3 scripts/lint_implicit.py --work $(CHECKS_BUILD)/lint_implicit
+
+# The check must fail on the ingest with its targets banks' test enable named as the top level's scan_en
+test-lint-implicit:
+	mkdir -p $(CHECKS_BUILD)/tests
+	! python3 scripts/lint_implicit.py --work $(CHECKS_BUILD)/tests/lint_implicit_bad \
+	  --replace rtl/ldc_stats_ingest.sv ".test_enable(test_enable)," ".test_enable(scan_en)," > $(CHECKS_BUILD)/tests/lint_implicit_bad.log 2>&1
+	grep -q "^lint_implicit: MISS .*creating implicitly: 'scan_en'" $(CHECKS_BUILD)/tests/lint_implicit_bad.log
+	grep '^lint_implicit: MISS' $(CHECKS_BUILD)/tests/lint_implicit_bad.log
+	@echo "test-lint-implicit: the check failed on an undeclared scan_en in the ingest, as expected"
