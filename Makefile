@@ -45,6 +45,7 @@ early: flow-ci
 -include mutants.mk
 -include power.mk
 -include eco_route.mk
+-include scan.mk
 
 # Full sign-off: layout from a clean checkout, the sign-off command, then the own checks
 signoff: signoff-layout power-sources
@@ -53,4 +54,4 @@ signoff: signoff-layout power-sources
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-test: model-test lint-implicit test-lint-implicit function clock-gate test-power-rules flow-ci early reset-x test-reset-x test-vt-mix test-strap-occupancy test-clock-gate-netlist
+test: model-test lint-implicit test-lint-implicit test-scan-gates-cases function clock-gate test-power-rules flow-ci early reset-x test-reset-x test-vt-mix test-strap-occupancy test-clock-gate-netlist

@@ -437,7 +437,17 @@ after each falling clk_core edge it judges:
 
 G1 and G2 are judged on all 17 gates, G3 and G4 on the lane gates. G5 (scan)
 is not judged here: every run holds ``scan_en`` at 0. The scan shift
-simulation judges it on the routed netlist (``doc/signoff.rst``). A run passes when
+simulation judges it on the routed netlist (``doc/signoff.rst``): for each
+gate, found by its cell type, it counts the gated clock's pulses at every
+shift edge, traces the SE pin to ``scan_en`` and names the chains behind the
+gate, which the flush then covers. With the gate of lanes 8 to 11 held closed
+in a copy of route_05's netlist, it failed with ``MISS G5:
+u_spread_array.quad_slice[2].u_clock_gate.u_cell ran at 0 of 596 shift edges
+with scan_en high`` and the flush of chains 12, 13 and 14, the three chains
+behind that gate. A memory gate has no chain behind it; held closed, it fails
+on its pulse count alone. The same count found the targets banks' gates with
+SE tied low in the first gated netlist (route_07), whose RTL had connected
+them to an undeclared name (``runs/power_02.rst``). A run passes when
 the bench prints ``BENCH PASS``, with its memory rules, and the monitor
 prints ``clock_gate: PASS``. The monitor prints each gate's running and
 stopped cycles and the edges judged under each rule. ``make test`` runs the
