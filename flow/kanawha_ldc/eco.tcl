@@ -33,6 +33,18 @@ unset_case_analysis [get_ports scan_en]
 set violations [report_violations eco before]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical_before.rpt
 
+# Keep setup margin for sign-off.
+# Sign-off read route_05's setup slack 5 ps under this stage's extracted figure, and the project's goal is 20 ps,
+# so a setup slack under 30 ps counts as a miss here, and the repair works to a 40 ps margin.
+set setup_target 30.0
+set setup_margin 40.0
+set setup_slack [sta::time_sta_ui [sta::worst_slack_scene ss max]]
+if {$setup_slack < $setup_target} {
+  puts [format "eco: setup %.1f ps at ss is under the stage's %.0f ps target, so the repair works to a %.0f ps margin" \
+          $setup_slack $setup_target $setup_margin]
+  incr violations
+}
+
 # Pass the post-route layout on when there is nothing to repair
 if {$violations == 0} {
   puts "eco: nothing to repair, so the post-route layout is kept unchanged"
@@ -45,7 +57,7 @@ if {$violations == 0} {
 remove_fillers
 
 # Route the changes with the clock nets' rules taken off
-set drc_count [eco_round eco $block $out_dir [list eco_detailed_route eco $out_dir]]
+set drc_count [eco_round eco $block $out_dir [list eco_detailed_route eco $out_dir] $setup_margin]
 
 # Carry a route that left markers on to fill, GDS and sign-off, which judge them.
 # The post-route layout is never passed on in its place, since that would drop the repair without a trace.

@@ -43,8 +43,9 @@ proc cell_states {block} {
 
 # Repair slew, capacitance, setup and hold with local changes, and route the nets that changed.
 # Returns the detailed router's violation count, or -1 when a pin was left without access.
-# A stage in a new session gives route_command, which takes detailed_route's arguments (eco_detailed_route).
-proc eco_round {stage block out_dir {route_command detailed_route}} {
+# A stage in a new session gives route_command, which takes detailed_route's arguments (eco_detailed_route),
+# and a stage may ask for more setup margin than the post-route round's 5 ps.
+proc eco_round {stage block out_dir {route_command detailed_route} {setup_margin 5}} {
   global min_routing_layer max_routing_layer
   set before [cell_states $block]
 
@@ -58,7 +59,7 @@ proc eco_round {stage block out_dir {route_command detailed_route}} {
   # A long-wire limit above the die keeps repair from splitting nets in the macro pin channels.
   # On the route_04 layout those splits left 312 markers that no route could clear, most of them shorts with memory read nets.
   repair_design -slew_margin 5 -max_wire_length 1000
-  repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 10 -repair_tns 100 -skip_buffer_removal
 
   # Find the new, resized and rewired cells
   set repaired [cell_states $block]
