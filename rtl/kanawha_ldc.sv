@@ -236,6 +236,7 @@ module kanawha_ldc #(
     .pix_core_reset_gate_n(pix_core_reset_gate_n),
     .core_reset_n(core_reset_n),
     .core_pix_reset_n(core_pix_reset_n),
+    .core_reset_gate_n(core_reset_gate_n),
     .test_enable(scan_en),
     .stats_valid(stats_valid),
     .stats_ready(stats_ready),
@@ -522,6 +523,7 @@ module kanawha_ldc #(
   ldc_sram_256x128 u_codes_set0_bank0 (
     .clk(clk_core),
     .reset_n(core_reset_n),
+    .reset_gate_n(core_reset_gate_n),
     .test_enable(scan_en),
     .enable(code_enable[0][0]),
     .write(code_write[0][0]),
@@ -533,6 +535,7 @@ module kanawha_ldc #(
   ldc_sram_256x128 u_codes_set0_bank1 (
     .clk(clk_core),
     .reset_n(core_reset_n),
+    .reset_gate_n(core_reset_gate_n),
     .test_enable(scan_en),
     .enable(code_enable[0][1]),
     .write(code_write[0][1]),
@@ -544,6 +547,7 @@ module kanawha_ldc #(
   ldc_sram_256x128 u_codes_set0_bank2 (
     .clk(clk_core),
     .reset_n(core_reset_n),
+    .reset_gate_n(core_reset_gate_n),
     .test_enable(scan_en),
     .enable(code_enable[0][2]),
     .write(code_write[0][2]),
@@ -555,6 +559,7 @@ module kanawha_ldc #(
   ldc_sram_256x128 u_codes_set1_bank0 (
     .clk(clk_core),
     .reset_n(core_reset_n),
+    .reset_gate_n(core_reset_gate_n),
     .test_enable(scan_en),
     .enable(code_enable[1][0]),
     .write(code_write[1][0]),
@@ -566,6 +571,7 @@ module kanawha_ldc #(
   ldc_sram_256x128 u_codes_set1_bank1 (
     .clk(clk_core),
     .reset_n(core_reset_n),
+    .reset_gate_n(core_reset_gate_n),
     .test_enable(scan_en),
     .enable(code_enable[1][1]),
     .write(code_write[1][1]),
@@ -577,6 +583,7 @@ module kanawha_ldc #(
   ldc_sram_256x128 u_codes_set1_bank2 (
     .clk(clk_core),
     .reset_n(core_reset_n),
+    .reset_gate_n(core_reset_gate_n),
     .test_enable(scan_en),
     .enable(code_enable[1][2]),
     .write(code_write[1][2]),
@@ -589,6 +596,7 @@ module kanawha_ldc #(
   ldc_sram_256x128 u_gains_bank0 (
     .clk(clk_core),
     .reset_n(core_reset_n),
+    .reset_gate_n(core_reset_gate_n),
     .test_enable(scan_en),
     .enable(gain_enable[0]),
     .write(gain_write[0]),
@@ -600,6 +608,7 @@ module kanawha_ldc #(
   ldc_sram_256x128 u_gains_bank1 (
     .clk(clk_core),
     .reset_n(core_reset_n),
+    .reset_gate_n(core_reset_gate_n),
     .test_enable(scan_en),
     .enable(gain_enable[1]),
     .write(gain_write[1]),
@@ -611,6 +620,7 @@ module kanawha_ldc #(
   ldc_sram_256x128 u_gains_bank2 (
     .clk(clk_core),
     .reset_n(core_reset_n),
+    .reset_gate_n(core_reset_gate_n),
     .test_enable(scan_en),
     .enable(gain_enable[2]),
     .write(gain_write[2]),
