@@ -34,3 +34,7 @@ eco1_01,2026-12-26,78f90d1,eco1,0.0367,0.000,0.0099,0,0,7887,55649,ECO 1 run 4 o
 signoff_06,2026-12-26,e7af6ea,signoff,0.0367,0.000,0.0099,0,0,7884,55616,kanawha_ldc in a clean clone (route_05 built by make final at 1300adc with the same inputs; DEF and netlist equal to signoff_05's) then make signoff SIGNOFF_FLAGS=--record at e7af6ea: SIGNOFF PASS with 29 checks passed; mutants 26 of 30 and 19 of 20; own checks pass; 1 h 42 min for both configurations
 signoff_06_eco1,2026-12-26,e7af6ea,signoff,0.0367,0.000,0.0099,0,0,7887,55649,kanawha_ldc_eco1 in the same make signoff: ECO 1 rebuilt byte for byte as eco1_01 run 4; SIGNOFF PASS with 30 checks passed (frozen 8 of 8; goals cells_moved 0 and nets_rerouted 77; equiv 6 of 6); mutants 26 of 30 and 19 of 20; own checks on the ECO layout and patched design pass; recorded in runs/signoff.csv
 release_1.2,2026-12-26,e7af6ea,release,0.0367,0.000,0.0099,0,0,7887,55649,same build as signoff_06: signoff run signoff/kanawha_ldc_eco1.toml --release SIGNOFF PASS with 31 checks passed (record 18 of 18); make eco1-handoff built and read back every view of the ECO 1 layout (LEF 288 of 288; func SS +35.1/+32.6 ps; shift +548.9/+33.0 ps; model 0.00 ps)
+route_06,2026-12-27,2e6f41d,signoff,0.0416,0.000,0.0102,0,0,7939,56051,"ECO 1 folded into the source, Release 1.2's flow unchanged; clean clone, make signoff on 8 threads: SIGNOFF FAIL on goals alone (power_mw 97.753 against 92.0), 29 checks passed; mutants 26 of 30 and 19 of 20; own checks pass; the power baseline (runs/power_01.rst)"
+power_01,2026-12-27,dc4eb3a,power,,,,,,,,"breakdown of route_06's sign-off power by group, role and unit (scripts/power_breakdown.py): macros' clock pins 31.2 mW, flip-flops 8.2, clock tree 6.7, logic 3.6, repair buffers 1.3, dummy loads 0.26, hold buffers 0.16, fixed macro figure 44.5; own estimate on route_05 and route_06 final within 0.1 mW of sign-off on clock, flip-flops and macros, logic 7.6 mW high"
+route_07,2026-12-27,564b3df,signoff,0.0112,0.000,0.0104,0,0,7948,56332,"trial of the memory clock gates (runs/power_02.rst), Release 1.2's ECO stage: power_mw 70.849 (route_06 97.753); own estimate at placement 69.67 and after the tree 78.78 mW (route_06 96.82 and 105.63); SIGNOFF FAIL on gatesim (0 of 24: a gated macro saw no edge by core cycle 2 from a random start) and record; own clock-gate check failed (targets gates' SE undriven); setup +11.2 ps at SS after -10.0 ps post-route"
+eco_04,2026-12-27,f8dd1bf,eco,0.0477,0.000,0.0104,0,0,,,"the ECO stage with the flow library's route procedure and a 30 ps setup target (40 ps margin) on route_07's post-route database, four threads, 36 min: setup -10.0 to +47.7 ps at SS; 15 cells changed, 28 nets rerouted, 0 markers; 28 of 28 clock wires restored; 2 rerouted signal wires closer to a clock wire than the clock rule (8 places)"
