@@ -172,3 +172,43 @@ route procedure went from -10.0 to +47.7 ps at SS: 11 endpoints under the
 margin, 15 cells changed, 28 nets rerouted, 0 markers, all 28 ruled clock
 nets' wires restored, and 2 rerouted signal wires (8 places) closer to a
 clock wire than the clock rule's spacing. It took 36 minutes.
+
+Candidates not taken
+--------------------
+
+Step 1 alone takes the workload under the budget with about 21 mW to spare
+(route_07), so no other candidate of the breakdown was taken into the
+release. Their figures on route_06, so that a later budget can start from
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Candidate
+     - Figure (mW)
+     - What it would take
+   * - Dummy loads of the tree builder
+     - 0.26 own, plus their pins' share of the tree's 3.1 mW of switching
+     - ``clock_tree_synthesis -dont_use_dummy_load``; the builder adds them to
+       balance the leaves, so skew and hold would have to be judged again
+   * - Clock-tree buffers (738 BUFx12)
+     - 6.7
+     - Smaller leaf buffers or larger clusters; the clock-pin slew limit
+       (60 ps at TT) and the port-register spread (56.1 ps) bind
+   * - Flip-flops that hold their value through the window
+     - 2.3 (``u_drive_update``, ``u_pred_output``, ``u_stats_ingest``,
+       ``u_apb_regs``), plus their leaves of the tree
+     - More RTL clock gates, each with a rule, the clock-gate check and the
+       mutant bar
+   * - Hold buffers (3,244)
+     - 0.16
+     - Little to gain; their count matters for area and routing, not power
+   * - Sizing and Vt recovery on paths with slack
+     - leakage is 1.78 in all
+     - ``repair_timing -recover_power``; most leakage is in the macros'
+       views (1.68)
+
+The memory macros' fixed figure (44.5 mW) and their enables can't move the
+result: the first is added to each macro whatever it does, and the second
+costs 0.013 pJ an edge.
