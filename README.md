@@ -20,8 +20,8 @@ Release 1.2 below.
 Main has since folded ECO 1 into its source: `rtl/` is revision 0x02, and
 `make signoff` builds and judges one layout with one configuration,
 `signoff/kanawha_ldc.toml`. Release 1.3, a new layout of the same design for
-the chip's power budget of at most 92.0 mW on the workload, is under way.
-Until it is signed off, Release 1.2 is the hand-off.
+the chip's power budget of at most 92.0 mW on the workload, is under way:
+see Release 1.3 below. Until it is signed off, Release 1.2 is the hand-off.
 
 ## Targets and results
 
@@ -64,6 +64,50 @@ differ from these only where that section says.
 
 The macros are abstract views with typical-only Liberty, so their timing,
 power and IR figures are estimates.
+
+## Release 1.3 (under way)
+
+The chip's budget asks for at most 92.0 mW on the workload's solve window,
+where Release 1.2 drew 97.56 mW (signoff_06). Release 1.3 is a new
+implementation of the same function, register map, clocks, modes, outline
+and pins.
+
+What changed:
+
+- ECO 1 is folded into the source, with its bench now locked
+  (`runs/power_01.rst` has the baseline route_06 that this built).
+- A clock gate in front of each targets, gains and codes macro, open at each
+  access, at the edge after it and in reset (rule G6 of the specification's
+  "Power behaviour"). The kit's abstract Liberty charges each macro 1.345 pJ
+  at every clock edge, 2.40 mW on a free-running clock, and twelve of the
+  thirteen macros idle through most of the solve window
+  (`runs/power_02.rst`). The tree step places each gate where the memory's
+  own clock buffer stood.
+- The ECO stage routes through a procedure of the flow library
+  (`flow/common/eco_route.tcl`), carries a route with markers on to
+  sign-off, counts rerouted wires that come closer to a clock wire than the
+  clock rule, and repairs setup to a 40 ps margin when the slack is under
+  30 ps at SS.
+- New own checks: implicit nets in the RTL, G5 in the scan shift
+  simulation, the hand-off LEF's pins against Release 1.2's, and an own
+  power estimate at placement and after the clock tree.
+
+Power on the workload by group, in mW (sign-off's figures; route_07 is the
+trial of the memory gates, before two RTL fixes and the ECO stage's margin):
+
+| Group | route_06 (baseline) | route_07 (trial) |
+| --- | --- | --- |
+| Total (`power_mw`) | 97.753 | 70.849 |
+| Macros: fixed figure | 44.500 | 44.500 |
+| Macros: Liberty (clock pins) | 33.048 | 6.339 |
+| Clock tree | 7.039 | 6.826 |
+| Sequential | 8.172 | 8.195 |
+| Combinational | 4.993 | 4.989 |
+| Internal / switching / leakage | 45.030 / 6.446 / 1.777 | 18.220 / 6.348 / 1.781 |
+
+The release run is a clean clone of main with an empty build folder and one
+`make signoff SIGNOFF_FLAGS=--record` call; `runs/release_1.3.rst` will hold
+its verdict.
 
 ## Release 1.2
 
