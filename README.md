@@ -246,7 +246,7 @@ OpenROAD flow scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The CI test: model tests, bench, coverage and mutants through `signoff`, the clock-gate check on the RTL and its patched designs, the flow through global placement with its checks, the early sign-off run and the bad-input tests of the own checks |
+| `make test` | The CI test: model tests, the implicit-net check, the scan shift cases with a gate held closed, bench, coverage and mutants through `signoff`, the clock-gate check on the RTL and its patched designs, the flow through global placement with its checks, the early sign-off run and the bad-input tests of the own checks |
 | `make bench` | `signoff` lock, design and bench checks on the RTL |
 | `make function` | Bench, coverage and mutants |
 | `make place` | Synthesis, floorplan, power grid and timing-driven placement |
@@ -257,6 +257,10 @@ OpenROAD flow scripts in `$FLOW_HOME`.
 | `make test-power-rules` | Each power-behaviour rule, clock gates and memory enables, must fail on a design patched to break it |
 | `make layout-picture` | The layout picture with cells coloured by unit |
 | `make mutant-proofs` | The formal proofs of the surviving mutants (about an hour) |
+| `make power-estimate STAGE=place` | The own power estimate of a stage's database (`place`, `cts` or `final`) from the RTL workload's activity (`make power-activity`) |
+| `make test-eco-route` | The tests of the ECO route procedure on the post-route database (about 45 minutes on four threads) |
+| `make test-pin-table` | The pin compare of the hand-off LEF against Release 1.2's table, failing on bad copies of a LEF |
+| `make test-scan-gates` | The scan shift simulation on the routed netlist with one clock gate held closed, which must fail G5 |
 
 The `signoff` command is the project's sign-off tool, and only its verdict
 SIGNOFF PASS signs the block off. The project's own scripts measure only what
