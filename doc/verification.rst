@@ -581,14 +581,15 @@ Mutants and coverage
    * - Mutants over all modules
      - 26 of 30
      - 26 of 30
-     - 7, 17, 25, 28
-     - Sign-off run of ``runs/signoff_05.rst``; 25 of 30 (7, 14, 17, 25, 28)
-       before the memory monitor, in ``runs/signoff_04.rst``
+     - 7, 11, 25, 28
+     - Run ``function_fix2`` on the RTL of Release 1.3 (``runs/power_02.rst``);
+       Release 1.2 (signoff_05): 26 of 30 (7, 17, 25, 28); 25 of 30 (7, 14,
+       17, 25, 28) before the memory monitor, in ``runs/signoff_04.rst``
    * - Mutants in control logic
      - 19 of 20
      - 14 of 20
      - 109
-     - Same run
+     - Same runs
    * - Lines
      - 962 of 962
      - 90%
@@ -602,11 +603,13 @@ Mutants and coverage
 
 The survivors change nothing that a port can show, under any input. Mutant
 14 survived until the bench judged the memory enables (rule M1 catches it,
-see "Power behaviour"). Mutants 7 and 17 break rules G1 and G2, which the
-clock-gate check catches on the same change (``gate_reset_inverted`` and
-``gate_test_enable_high``), but the sign-off command does not run that check,
-so they still count as survivors. The change column gives each mutant
-exactly as the sign-off command draws it.
+see "Power behaviour"). Mutant 7 breaks rules G1 and G2 and mutant 11 rule
+G6, which the clock-gate check catches on the same kind of change
+(``gate_reset_inverted``, ``memory_gate_open``), but the sign-off command
+does not run that check, so they still count as survivors. The memory gates
+of Release 1.3 changed the draw: Release 1.2's survivor 17 (the SE pin of the
+gate of lanes 8 to 11 tied to 1) is another change in it, and is caught. The
+change column gives each mutant exactly as the sign-off command draws it.
 
 .. list-table::
    :header-rows: 1
@@ -627,11 +630,20 @@ exactly as the sign-off command draws it.
        not name.
      - Survives in the sign-off run. The clock-gate check fails on it (G2 in
        reset, G1 when idle)
-   * - 17
-     - The SE pin of the same clock gate is tied to 1 instead of ``scan_en``,
-       so the clock of lanes 8 to 11 always runs
+   * - 11
+     - ``!reset_gate_n`` stuck at 1 in the enable of the memory gate of
+       ``u_codes_set1_bank1``, so that macro's clock always runs
+     - A macro ignores the edges at which ``ce_in`` is low, so only the
+       power changes and the gated clock, which the sign-off bench may not
+       name.
+     - Survives in the sign-off run. The clock-gate check fails on a memory
+       gate held open (G6)
+   * - 17 (Release 1.2's draw)
+     - The SE pin of the gate of lanes 8 to 11 is tied to 1 instead of
+       ``scan_en``, so the clock of lanes 8 to 11 always runs
      - As for mutant 7
-     - Survives in the sign-off run. The clock-gate check fails on it (G1)
+     - Survived in Release 1.2's sign-off run. The clock-gate check fails on
+       it (G1)
    * - 14
      - ``memory_enable`` of the weight table is stuck at 1, so the memory
        reads in every cycle and the word register takes every read
@@ -660,8 +672,8 @@ exactly as the sign-off command draws it.
        next one, and in both it holds what it holds without the change.
      - Survives in control logic, where the bar is met
 
-Holding ``scan_en`` at 0 does not set survivor 17 aside, since the change acts
-on the gate's test pin itself, below the port.
+Holding ``scan_en`` at 0 did not set Release 1.2's survivor 17 aside, since
+the change acts on the gate's test pin itself, below the port.
 
 Mutant proofs
 ~~~~~~~~~~~~~

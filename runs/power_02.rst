@@ -45,17 +45,21 @@ Conditions of an RTL gate
 - Locked bench on the changed RTL: lock, design, bench 17 of 17, coverage;
   the memory summary of the workload run is unchanged (the same enabled and
   write cycles for each macro, 64,968 idle and 42 reset cycles judged).
-- Mutants on the changed RTL (``signoff run --only ...,mutants``, run
-  ``function_fix`` on d4d1d8d): 27 of 30 caught (90%, at least 26 needed)
-  and 19 of 20 in control logic (95%, at least 14). Survivors 7, 25 and 28
-  (all) and 109 (control), with the notes of ``doc/verification.rst``. The
-  draw changed with the RTL: two of the thirty mutants fall at the new gates'
-  pins, and both were caught (13: the gated clock inverted at a targets
-  bank's macro, in ``panels``; 16: a memory gate's clock pin stuck at 1, in
-  ``apb``). Mutant 17, a survivor of Release 1.2's draw, is now another
-  change (a synchronizer's output inverted in the APB bank, caught). No
-  mutant held a new gate open; one that did would survive the sign-off bench
-  as 7 does, and only the clock-gate check would fail.
+- Mutants on the changed RTL (``signoff run --only ...,mutants``). On
+  d4d1d8d (run ``function_fix``): 27 of 30 caught and 19 of 20 in control
+  logic, survivors 7, 25 and 28 (all) and 109 (control); two mutants fell at
+  the new gates' pins and both were caught (13: the gated clock inverted at a
+  targets bank's macro; 16: a memory gate's clock pin stuck at 1). On
+  e13d37e, the RTL of the release (run ``function_fix2``): 26 of 30 (86.7%,
+  at least 26 needed) and 19 of 20 (95%, at least 14). The new survivor is
+  the case that the bar allows for: mutant 11, ``'!reset_gate_n' stuck at 1,
+  in the logic of u_codes_set1_bank1.u_clock_gate.enable``, holds one memory
+  gate open. The function is unchanged, so no bench case can catch it; the
+  clock-gate check fails on a gate held open (G6, the patched design
+  ``memory_gate_open``), as it does for mutant 7 (G1, G2). Survivors 7, 25
+  and 28 and control survivor 109 are those of Release 1.2's notes; mutant
+  17, a survivor there, is another change in this draw (a synchronizer's
+  output inverted in the APB bank, caught).
 - Own clock-gate check (``make clock-gate``) on the RTL: all 12 runs pass
   with G6 judged on the twelve gates. In the workload run each targets gate
   ran at 8,114 of 1,013,946 edges, each gains gate at 116,641 to 130,081,
