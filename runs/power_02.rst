@@ -163,7 +163,10 @@ mended afterwards and its ECO stage was the one of Release 1.2.
   ``reset_n`` low, and did not show it. Commit e13d37e adds the
   synchronizer's asynchronously asserted output, ``core_reset_gate_n``, to
   each memory gate's enable, so a gate opens as soon as the reset is
-  asserted.
+  asserted. The sign-off command's gate-level runs of the synthesized
+  netlist of e13d37e (``signoff run --only gatesim``, run ``gs_fix``, stopped
+  once the synthesized half had finished) ended in BENCH PASS in all 48 runs
+  (twelve runs, four starts each), the random starts among them.
 
 The ECO stage's setup margin (eco_04)
 -------------------------------------
