@@ -567,7 +567,10 @@ A memory's gate (``u_clock_gate`` in ``ldc_sram_256x128``) opens at each edge
 at which the macro is enabled and at the edge after it. That edge lets the
 macro sample its enable low, so its read data and its pins behave at every
 edge as on a free-running clock. The gate's enable is the macro's enable, or
-its enable at the last edge (a flip-flop cleared in reset), or reset. The
+its enable at the last edge (a flip-flop cleared in reset), or reset: the
+core domain's ``reset_n``, or the reset synchronizer's ``reset_gate_n``,
+which falls as soon as ``rst_core_n`` does, so that the macro sees clock
+edges from power-up on. The
 weights macro is read in nearly every solve cycle and has no gate. The clock
 pin of a 256x128 macro takes 1.345 pJ at each edge in the kit's abstract
 model, about 2.4 mW at 891 MHz, which is why the idle banks are gated.
