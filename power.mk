@@ -18,7 +18,7 @@ POWER_SIGNOFF ?=
 POWER_WINDOW ?= 155447.229 1137037.605
 # The activity follows the RTL and the bench; after a change to the simulation
 # part of scripts/power_estimate.py, rebuild it with make -B power-activity.
-POWER_SOURCES := $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))") \
+POWER_ACTIVITY_SOURCES := $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))") \
 	tb/ldc_macro_models.sv design.json
 
 .PHONY: power-activity power-estimate test-power-estimate
@@ -26,7 +26,7 @@ POWER_SOURCES := $(shell python3 -c "import json; d = json.load(open('design.jso
 # Activity of the RTL over the workload's solve window
 power-activity: $(POWER_SAIF)
 
-$(POWER_SAIF): $(POWER_SOURCES)
+$(POWER_SAIF): $(POWER_ACTIVITY_SOURCES)
 	mkdir -p $(POWER_BUILD)
 	python3 scripts/power_estimate.py activity --window $(POWER_WINDOW) --saif $@ \
 	  --work $(POWER_BUILD)/activity -j $(POWER_THREADS) 2>&1 | tee $(POWER_BUILD)/activity.log
