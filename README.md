@@ -65,7 +65,7 @@ differ from these only where that section says.
 The macros are abstract views with typical-only Liberty, so their timing,
 power and IR figures are estimates.
 
-## Release 1.3 (under way)
+## Release 1.3 (not yet signed off)
 
 The chip's budget asks for at most 92.0 mW on the workload's solve window,
 where Release 1.2 drew 97.56 mW (signoff_06). Release 1.3 is a new
@@ -105,9 +105,16 @@ trial of the memory gates, before two RTL fixes and the ECO stage's margin):
 | Combinational | 4.993 | 4.989 |
 | Internal / switching / leakage | 45.030 / 6.446 / 1.777 | 18.220 / 6.348 / 1.781 |
 
-The release run is a clean clone of main with an empty build folder and one
-`make signoff SIGNOFF_FLAGS=--record` call; `runs/release_1.3.rst` will hold
-its verdict.
+The release run (`runs/release_1.3.rst`) built the layout in a clean clone
+of main from an empty build folder. Its ECO stage took setup from +5.2 to
++25.4 ps at SS with 0 markers, and `make handoff` built and read back every
+view, with pins equal to Release 1.2's. Its first two `make signoff` calls
+failed, on a SPEF written twice by a parallel hand-off and on a name clash in
+`power.mk` (mended in ff150d1), and the third call's sign-off run had not
+ended when this was written. Release 1.3 is therefore not signed off, and
+Release 1.2 stays the signed-off hand-off.
+
+![Routed layout of the Release 1.3 run, cells coloured by unit](runs/release_1.3.png)
 
 ## Release 1.2
 
