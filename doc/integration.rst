@@ -224,7 +224,7 @@ flow writes it to ``build/flow/kanawha_ldc/scan_chains.txt``.
 
    * - Chains
      - Clock
-     - Flip-flops a chain (route_05)
+     - Flip-flops a chain (Release 1.3)
      - Input
      - Output
    * - 0 and 1
@@ -234,7 +234,7 @@ flow writes it to ``build/flow/kanawha_ldc/scan_chains.txt``.
      - scan_out[0], scan_out[1]
    * - 2 to 14
      - clk_core
-     - 468
+     - 468 (chain 2) and 469
      - scan_in[2] to scan_in[14]
      - scan_out[2] to scan_out[14]
    * - 15
@@ -243,9 +243,11 @@ flow writes it to ``build/flow/kanawha_ldc/scan_chains.txt``.
      - scan_in[15]
      - scan_out[15]
 
-The route_05 layout holds 7,095 scan flip-flops, with its chains reordered
+The Release 1.3 layout holds 7,107 scan flip-flops, twelve more than
+route_05's (the memory gates' enable registers), with its chains reordered
 along the clock leaves (``runs/scan_hold_01.rst``). ``make scan-shift``
-shifted a pattern through each of its 16 chains, and all 16 passed.
+shifts a pattern through each of the 16 chains and counts every clock gate's
+pulses while ``scan_en`` is high (``runs/release_1.3.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +309,14 @@ Each 256x128 macro is budgeted at 3.5 mW and the 256x64 at 2.5 mW, 44.5 mW in
 all. These figures are estimates on abstract models. The whole block drew
 97.6 mW on the bench workload at TT in signoff_04 (77.5 mW of it in the
 macros), also an estimate, because
-the macros' power rests on their typical view. The specification allows 3%
+the macros' power rests on their typical view. The chip's budget is now
+92.0 mW. Main's design gates the clocks of the twelve targets, gains and
+codes macros between accesses; its trial layout route_07 drew 70.849 mW
+(``runs/power_02.rst``), all of the gain in the macros' clock pins, which
+the kit's abstract Liberty charges at every edge. A memory compiler's view
+may charge an idle edge less, so the silicon gain may be smaller. The
+Release 1.3 layout's sign-off figure is in ``runs/release_1.3.rst`` once its
+run has ended. The specification allows 3%
 static drop on each rail of the block, measured from the feed points. Your
 chip-level drop adds to it, so you must budget the two together.
 
@@ -316,8 +325,9 @@ table, and 1.80% (12.6 mV) on VSS, at a clock buffer above the codes macros
 (``runs/ir_01.rst`` for the grid's trials).
 
 While the block is idle (``BUSY`` low, no table command, no statistics beat
-for 32 clk_core cycles) no macro is enabled and the five clock gates of the
-lanes, the window and the loader are stopped. The specification's "Power
+for 32 clk_core cycles) no macro is enabled and the 17 clock gates of the
+lanes, the window, the loader and the twelve targets, gains and codes
+memories are stopped. The specification's "Power
 behaviour" gives the rules with their cycle offsets, and
 ``doc/verification.rst`` the checks that judge them. The idle power itself
 was not measured.
