@@ -65,7 +65,7 @@ differ from these only where that section says.
 The macros are abstract views with typical-only Liberty, so their timing,
 power and IR figures are estimates.
 
-## Release 1.3 (not yet signed off)
+## Release 1.3 (sign-off run passed; release procedure not complete)
 
 The chip's budget asks for at most 92.0 mW on the workload's solve window,
 where Release 1.2 drew 97.56 mW (signoff_06). Release 1.3 is a new
@@ -95,23 +95,27 @@ What changed:
 Power on the workload by group, in mW (sign-off's figures; route_07 is the
 trial of the memory gates, before two RTL fixes and the ECO stage's margin):
 
-| Group | route_06 (baseline) | route_07 (trial) |
-| --- | --- | --- |
-| Total (`power_mw`) | 97.753 | 70.849 |
-| Macros: fixed figure | 44.500 | 44.500 |
-| Macros: Liberty (clock pins) | 33.048 | 6.339 |
-| Clock tree | 7.039 | 6.826 |
-| Sequential | 8.172 | 8.195 |
-| Combinational | 4.993 | 4.989 |
-| Internal / switching / leakage | 45.030 / 6.446 / 1.777 | 18.220 / 6.348 / 1.781 |
+| Group | Release 1.2 (signoff_06) | route_06 (baseline) | route_07 (trial) | Release 1.3 run |
+| --- | --- | --- | --- | --- |
+| Total (`power_mw`) | 97.564 | 97.753 | 70.849 | 70.944 |
+| Macro group (fixed 44.5 + Liberty) | 77.548 | 77.548 | 50.839 | 50.840 |
+| Clock | 6.866 | 7.039 | 6.826 | 6.959 |
+| Sequential | 8.180 | 8.172 | 8.195 | 8.155 |
+| Combinational | 4.971 | 4.993 | 4.989 | 4.989 |
+| Internal / switching / leakage | 44.852 / 6.430 / 1.781 | 45.030 / 6.446 / 1.777 | 18.220 / 6.348 / 1.781 | 18.303 / 6.363 / 1.778 |
 
 The release run (`runs/release_1.3.rst`) built the layout in a clean clone
 of main from an empty build folder. Its ECO stage took setup from +5.2 to
 +25.4 ps at SS with 0 markers, and `make handoff` built and read back every
 view, with pins equal to Release 1.2's. Its first two `make signoff` calls
 failed, on a SPEF written twice by a parallel hand-off and on a name clash in
-`power.mk` (mended in ff150d1), and the third call's sign-off run had not
-ended when this was written. Release 1.3 is therefore not signed off, and
+`power.mk` (mended in ff150d1). The third call, at ff150d1 with every flow
+stage up to date, ended in `SIGNOFF PASS kanawha_ldc: 29 passed; not
+applicable: frozen, antenna, levels, faults, record`, with `power_mw` 70.944
+(the budget is 92.0) and setup +25.4 ps at SS (the project's goal 20 ps).
+The release procedure asks for one make call and one `--release` run; the
+run took three calls, and its `--release` run and own checks had not ended
+when this was written. Until a single-call run and `--release` confirm it,
 Release 1.2 stays the signed-off hand-off.
 
 ![Routed layout of the Release 1.3 run, cells coloured by unit](runs/release_1.3.png)
