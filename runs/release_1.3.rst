@@ -51,8 +51,11 @@ The third call's sign-off run ended in::
     SIGNOFF PASS kanawha_ldc: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 Figures: power_mw 70.944 (internal 18.303, switching 6.363, leakage 1.778; clock 6.959, sequential 8.155, combinational 4.989, macro 50.840); setup SS/TT/FF +25.4/+223.9/+285.5 ps; hold +10.2 ps; IR 1.86%; mutants 86.7% / 95%. Every check passed. It wrote its figures to
-``runs/signoff.csv``. The own checks and the ``--release`` run had not ended
-when this record was written.
+``runs/signoff.csv``. The own checks then passed (``own-checks: every check
+passed``): the four-state reset, the SLVT share (5.08% of the standard cells),
+the layer census, and the clock-gate check on the RTL and on the synthesized
+and final netlists (12 of 12 runs each, G6 on the twelve memory gates). The
+``--release`` run had not ended when this record was written.
 
 Flow
 ----

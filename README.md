@@ -114,8 +114,8 @@ stage up to date, ended in `SIGNOFF PASS kanawha_ldc: 29 passed; not
 applicable: frozen, antenna, levels, faults, record`, with `power_mw` 70.944
 (the budget is 92.0) and setup +25.4 ps at SS (the project's goal 20 ps).
 The release procedure asks for one make call and one `--release` run; the
-run took three calls, and its `--release` run and own checks had not ended
-when this was written. Until a single-call run and `--release` confirm it,
+run took three calls. Its own checks passed; its `--release` run had not
+ended when this was written. Until a single-call run and `--release` confirm it,
 Release 1.2 stays the signed-off hand-off.
 
 ![Routed layout of the Release 1.3 run, cells coloured by unit](runs/release_1.3.png)
