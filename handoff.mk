@@ -78,8 +78,12 @@ handoff-check: handoff-lef handoff-pins handoff-liberty handoff-reports
 	done
 	cat $(HANDOFF_DIR)/reports/liberty_comparison.rpt
 
-# The abstract check must fail on a LEF with a pin removed
-test-handoff: handoff-lef
+# The abstract check must fail on a LEF with a pin removed. It reads the views that make handoff built and
+# rebuilds none, since rebuilding the LEF would first delete every other view.
+test-handoff:
+	@for view in $(HANDOFF_DIR)/kanawha_ldc.lef $(HANDOFF_DIR)/kanawha_ldc.v $(HANDOFF_WORK)/outline.txt; do \
+	  if [ ! -s $$view ]; then echo "test-handoff: missing $$view; run make handoff first"; exit 1; fi; \
+	done
 	mkdir -p $(HANDOFF_DIR)/tests
 	python3 tests/cases/handoff_lef_bad.py $(HANDOFF_DIR)/kanawha_ldc.lef $(HANDOFF_DIR)/tests/handoff_lef_bad.lef
 	! $(HANDOFF_ENV) HANDOFF_LEF=$(HANDOFF_DIR)/tests/handoff_lef_bad.lef HANDOFF_NETLIST=$(HANDOFF_DIR)/kanawha_ldc.v \
