@@ -12,10 +12,12 @@ eco_route_start = rm -rf $(ECO_ROUTE_BUILD)/$(1); mkdir -p $(ECO_ROUTE_BUILD)/$(
 # Run an OpenROAD script on a test folder into a log: folder, script, log
 eco_route_run = FLOW_BUILD_DIR=$(ECO_ROUTE_BUILD)/$(1) FLOW_THREADS=$(ECO_ROUTE_THREADS) $(ECO_ROUTE_OPENROAD) $(2) > $(ECO_ROUTE_BUILD)/$(1)/$(3) 2>&1
 
-.PHONY: test-eco-route test-eco-route-bad test-eco-route-unrouted test-eco-route-clean test-eco-route-buffers test-eco-route-stage
+.PHONY: test-eco-route test-eco-route-bad test-eco-route-unrouted test-eco-route-clean test-eco-route-buffers test-eco-route-stage \
+  test-eco-route-markers
 
-# Every ECO route test, two detailed routes among them (about 45 minutes on four threads)
-test-eco-route: test-eco-route-bad test-eco-route-unrouted test-eco-route-clean test-eco-route-buffers test-eco-route-stage
+# Every ECO route test, three detailed routes among them (about an hour on four threads)
+test-eco-route: test-eco-route-bad test-eco-route-unrouted test-eco-route-clean test-eco-route-buffers test-eco-route-stage \
+  test-eco-route-markers
 
 # The clock checks must count a wire at the default spacing to a clock wire, name a clock wire that changed,
 # and report a layout without rules as not measured
@@ -65,3 +67,24 @@ test-eco-route-stage: $(ECO_ROUTE_START)
 	test -s $(ECO_ROUTE_BUILD)/stage/eco.odb
 	! cmp -s $(ECO_ROUTE_BUILD)/stage/post_route.odb $(ECO_ROUTE_BUILD)/stage/eco.odb
 	@echo "test-eco-route-stage: the ECO stage repaired, routed and measured the changes"
+
+# The slow path again, with the detailed route held to two iterations so that it leaves markers: the ECO stage must
+# write its own layout with them, filled, and never the post-route layout in its place
+test-eco-route-markers: $(ECO_ROUTE_START)
+	$(call eco_route_start,markers)
+	EXTRACT_ODB=$(ECO_ROUTE_BUILD)/markers/post_route.odb EXTRACT_SPEF=$(ECO_ROUTE_BUILD)/markers/start.spef \
+	  $(call eco_route_run,markers,flow/kanawha_ldc/extract.tcl,extract.log) || (tail -20 $(ECO_ROUTE_BUILD)/markers/extract.log; exit 1)
+	ECO_ROUTE_SPEF=$(ECO_ROUTE_BUILD)/markers/start.spef \
+	  $(call eco_route_run,markers,tests/cases/eco_route_slow_path.tcl,edit.log) || (tail -20 $(ECO_ROUTE_BUILD)/markers/edit.log; exit 1)
+	cp $(ECO_ROUTE_BUILD)/markers/post_route.odb $(ECO_ROUTE_BUILD)/markers/edited.odb
+	$(call eco_route_run,markers,tests/cases/eco_route_markers.tcl,eco.log) || (grep -E '^eco|^\[ERROR' $(ECO_ROUTE_BUILD)/markers/eco.log; tail -20 $(ECO_ROUTE_BUILD)/markers/eco.log; exit 1)
+	grep -E '^eco|DRT-0199' $(ECO_ROUTE_BUILD)/markers/eco.log
+	grep -q '^eco_route_markers: detailed_route held' $(ECO_ROUTE_BUILD)/markers/eco.log
+	grep -q '^eco: WARNING: the incremental route left [1-9][0-9]* markers' $(ECO_ROUTE_BUILD)/markers/eco.log
+	grep -q '^eco: WARNING: eco.odb carries [1-9][0-9]* router markers on to the finish stage and sign-off' $(ECO_ROUTE_BUILD)/markers/eco.log
+	grep -q '^eco: [0-9]* rerouted signal wires closer to a clock wire' $(ECO_ROUTE_BUILD)/markers/eco.log
+	grep -q 'DPL-0001\] Placed [1-9][0-9]* filler instances' $(ECO_ROUTE_BUILD)/markers/eco.log
+	test -s $(ECO_ROUTE_BUILD)/markers/eco/drc_eco.rpt
+	test -s $(ECO_ROUTE_BUILD)/markers/eco.odb
+	! cmp -s $(ECO_ROUTE_BUILD)/markers/edited.odb $(ECO_ROUTE_BUILD)/markers/eco.odb
+	@echo "test-eco-route-markers: the ECO stage wrote its own layout with the route's markers, filled, as expected"

@@ -713,31 +713,37 @@ the property file names them.
      - Result
    * - ``mutant-proof-25``
      - ``m25_drive_update_offset.patch`` and ``.sv``
-     - Proved in 3 s. The register that the mutant keeps equals
+     - Proved in 5 s on the RTL of commit 03351f5 (3 s on Release 1.2's).
+       The register that the mutant keeps equals
        ``group_offset`` whenever the target word, ``head_slot`` or
        ``write_slot`` reads it
    * - ``mutant-proof-28``
      - ``m28_ingest_read_priority.patch`` and ``.sv``
      - Undecided. The property was still open at frame 363 after 25
-       minutes, and the side-by-side form proved 1 of the 30 outputs in 25
-       minutes. The proof needs the whole life of a solve, from
+       minutes on Release 1.2's RTL, and at frame 369 when the target timed
+       out after 30 minutes on the RTL of commit 03351f5 (the target fails);
+       the side-by-side form proved 1 of the 30 outputs in 25 minutes. The proof needs the whole life of a solve, from
        ``frame_start`` to ``frame_release``, which PDR did not find
    * - ``test-mutant-proofs``
      - ``bad_ingest_read_priority.patch``, which inverts the term that mutant
        28 drops, and ``bad_ingest_never_writes.sv``, a false property
-     - Both refuted as they must be, at cycles 6 and 5, in 9 s and 5 s
+     - Both refuted as they must be, at cycles 6 and 5, in 12 s and 6 s on
+       the RTL of commit 03351f5
 
 The side-by-side form of ``mutant-proof-25`` was undecided after 25 minutes,
 with 13 of the 15 outputs proved. The two open ones, the code word written
 and the drive data, carry the new codes through the drive update's
 multiplier, which the two copies duplicate.
 
-Mutants 7 and 17 are not proved, and neither was mutant 14 before the bench
-caught it. Their changes reach the outputs of the changed module (the lane
-sums and the weight broadcast between groups), so the two copies differ at
-that boundary. A proof must hold the lanes with their gated clock and the
-drive update in one unit, which the script does not build. They are not
-equivalent in power, which is what the clock-gate check and rule M1 judge.
+Mutants 7, 11 and 17 are not proved, and neither was mutant 14 before the
+bench caught it. The changes of 7, 17 and 14 reach the outputs of the changed
+module (the lane sums and the weight broadcast between groups), so the two
+copies differ at that boundary. A proof must hold the lanes with their gated
+clock and the drive update in one unit, which the script does not build.
+Mutant 11 changes a memory gate, which the script cuts out with the macro it
+clocks; a proof would need the macro's model on the gated clock, which the
+script does not build either. None of them is equivalent in power, which is
+what the clock-gate check and rule M1 judge.
 
 The sign-off command replaces a mutant only where its own proof succeeds, so
 the figure above still counts survivors 25 and 28.

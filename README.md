@@ -269,7 +269,7 @@ OpenROAD flow scripts in `$FLOW_HOME`.
 | `make layout-picture` | The layout picture with cells coloured by unit |
 | `make mutant-proofs` | The formal proofs of the surviving mutants (about an hour) |
 | `make power-estimate STAGE=place` | The own power estimate of a stage's database (`place`, `cts` or `final`) from the RTL workload's activity (`make power-activity`) |
-| `make test-eco-route` | The tests of the ECO route procedure on the post-route database (about 45 minutes on four threads) |
+| `make test-eco-route` | The tests of the ECO route procedure on the post-route database, a route left with markers among them (about 70 minutes on four threads) |
 | `make test-pin-table` | The pin compare of the hand-off LEF against Release 1.2's table, failing on bad copies of a LEF |
 | `make test-scan-gates` | The scan shift simulation on the routed netlist with one clock gate held closed, which must fail G5 |
 
