@@ -12,6 +12,12 @@ eco_route_start = rm -rf $(ECO_ROUTE_BUILD)/$(1); mkdir -p $(ECO_ROUTE_BUILD)/$(
 # Run an OpenROAD script on a test folder into a log: folder, script, log
 eco_route_run = FLOW_BUILD_DIR=$(ECO_ROUTE_BUILD)/$(1) FLOW_THREADS=$(ECO_ROUTE_THREADS) $(ECO_ROUTE_OPENROAD) $(2) > $(ECO_ROUTE_BUILD)/$(1)/$(3) 2>&1
 
+# Extract a test folder's post-route layout and slow its worst clk_core path past the setup limit: folder
+eco_route_slow_path = EXTRACT_ODB=$(ECO_ROUTE_BUILD)/$(1)/post_route.odb EXTRACT_SPEF=$(ECO_ROUTE_BUILD)/$(1)/start.spef \
+  $(call eco_route_run,$(1),flow/kanawha_ldc/extract.tcl,extract.log) || (tail -20 $(ECO_ROUTE_BUILD)/$(1)/extract.log; exit 1); \
+  ECO_ROUTE_SPEF=$(ECO_ROUTE_BUILD)/$(1)/start.spef \
+  $(call eco_route_run,$(1),tests/cases/eco_route_slow_path.tcl,edit.log) || (tail -20 $(ECO_ROUTE_BUILD)/$(1)/edit.log; exit 1)
+
 .PHONY: test-eco-route test-eco-route-bad test-eco-route-unrouted test-eco-route-clean test-eco-route-buffers test-eco-route-stage \
   test-eco-route-markers
 
@@ -56,10 +62,7 @@ test-eco-route-buffers: $(ECO_ROUTE_START)
 # A path slowed past its setup limit, which the ECO stage must repair and route
 test-eco-route-stage: $(ECO_ROUTE_START)
 	$(call eco_route_start,stage)
-	EXTRACT_ODB=$(ECO_ROUTE_BUILD)/stage/post_route.odb EXTRACT_SPEF=$(ECO_ROUTE_BUILD)/stage/start.spef \
-	  $(call eco_route_run,stage,flow/kanawha_ldc/extract.tcl,extract.log) || (tail -20 $(ECO_ROUTE_BUILD)/stage/extract.log; exit 1)
-	ECO_ROUTE_SPEF=$(ECO_ROUTE_BUILD)/stage/start.spef \
-	  $(call eco_route_run,stage,tests/cases/eco_route_slow_path.tcl,edit.log) || (tail -20 $(ECO_ROUTE_BUILD)/stage/edit.log; exit 1)
+	$(call eco_route_slow_path,stage)
 	grep '^eco_route_slow_path:' $(ECO_ROUTE_BUILD)/stage/edit.log
 	$(call eco_route_run,stage,flow/kanawha_ldc/eco.tcl,eco.log) || (grep -E '^eco:|^\[ERROR' $(ECO_ROUTE_BUILD)/stage/eco.log; tail -20 $(ECO_ROUTE_BUILD)/stage/eco.log; exit 1)
 	grep -E '^eco:|DRT-0199' $(ECO_ROUTE_BUILD)/stage/eco.log
@@ -72,10 +75,7 @@ test-eco-route-stage: $(ECO_ROUTE_START)
 # write its own layout with them, filled, and never the post-route layout in its place
 test-eco-route-markers: $(ECO_ROUTE_START)
 	$(call eco_route_start,markers)
-	EXTRACT_ODB=$(ECO_ROUTE_BUILD)/markers/post_route.odb EXTRACT_SPEF=$(ECO_ROUTE_BUILD)/markers/start.spef \
-	  $(call eco_route_run,markers,flow/kanawha_ldc/extract.tcl,extract.log) || (tail -20 $(ECO_ROUTE_BUILD)/markers/extract.log; exit 1)
-	ECO_ROUTE_SPEF=$(ECO_ROUTE_BUILD)/markers/start.spef \
-	  $(call eco_route_run,markers,tests/cases/eco_route_slow_path.tcl,edit.log) || (tail -20 $(ECO_ROUTE_BUILD)/markers/edit.log; exit 1)
+	$(call eco_route_slow_path,markers)
 	cp $(ECO_ROUTE_BUILD)/markers/post_route.odb $(ECO_ROUTE_BUILD)/markers/edited.odb
 	$(call eco_route_run,markers,tests/cases/eco_route_markers.tcl,eco.log) || (grep -E '^eco|^\[ERROR' $(ECO_ROUTE_BUILD)/markers/eco.log; tail -20 $(ECO_ROUTE_BUILD)/markers/eco.log; exit 1)
 	grep -E '^eco|DRT-0199' $(ECO_ROUTE_BUILD)/markers/eco.log
