@@ -10,14 +10,14 @@ points on a 30 um pitch. These notes tell you what you need to place, power,
 time and test the block in the chip. The behaviour at the ports is specified
 in ``doc/interface.rst``.
 
-The figures here come from run route_05 (``runs/route_05.rst``) and its
-sign-off run signoff_04 (``runs/signoff_04.rst``) unless a row names another
-run. Sign-off run signoff_05 (``runs/signoff_05.rst``) rebuilt the same
-layout at commit d042637 with the same figures and signed the block off
-(SIGNOFF PASS).
+The figures here come from Release 1.3's release run (signoff_08,
+``runs/release_1.3.rst``) unless a row names another run. Release 1.3 is a
+new layout of the same design as Release 1.2, built from commit 03351f5 in a
+clean clone; its pins, pin order and outline are Release 1.2's, which the
+hand-off's pin compare checks against a table of Release 1.2's LEF.
 
-Release 1.2 is that layout after ECO 1 (revision 0x02, "Errata" below). ECO 1
-added 33 cells in the room of the fill and rerouted 77 nets. The pins, pin
+Release 1.2 was the route_05 layout after ECO 1 (revision 0x02, "Errata"
+below). ECO 1 added 33 cells in the room of the fill and rerouted 77 nets. The pins, pin
 order, outline, placement of every other cell, clock tree, supply grid and
 every wire on V6 and M7 are those of route_05, so what these notes say of
 route_05 holds for it too. Its views are built at commit e7af6ea with
@@ -135,9 +135,11 @@ constraints bound each direction to one core period (1.122 ns) with no hold
 check. You need no constraint between the clocks at the chip level beyond
 declaring them asynchronous.
 
-The clocks are propagated. In route_04 the clk_core registers arrived 345.5 to
-418.3 ps after the clk_core pin at SS (mean 370.4 ps); in route_05 the mean is
-371.2 ps at SS, 276.8 ps at TT and 224.6 ps at FF (signoff_04). The Liberty models of
+The clocks are propagated. In Release 1.3 the clk_core registers arrive
+334.6 to 398.1 ps after the clk_core pin at SS, with a mean of 359.4 ps at SS,
+270.5 ps at TT and 220.8 ps at FF (the flow's final reports). The twelve
+gated memories take their clock from an ICGx8DC beside a register leaf, as
+the other memories do from a buffer. The Liberty models of
 the hand-off carry each tree's latency on the clock pin.
 
 Constraints by mode
@@ -301,28 +303,28 @@ The VDD and VSS straps on M7 alternate 15 um apart, and a VSS strap stands at
 each edge of the core. The feed points lie on the M7 straps on a 30 um pitch
 along each strap. The power-grid stage writes their coordinates to
 ``build/flow/kanawha_ldc/power_sources.toml``, and the sign-off configuration
-keeps a copy in ``signoff/kanawha_ldc.power.toml``. The route_05 grid, the same as route_04's, has 48
+keeps a copy in ``signoff/kanawha_ldc.power.toml``. The grid, the same as
+route_04's and route_05's, has 48
 VDD and 54 VSS feed points, and its straps take 12.27% of the M6 tracks and
 4.13% of the M7 tracks.
 
 Each 256x128 macro is budgeted at 3.5 mW and the 256x64 at 2.5 mW, 44.5 mW in
-all. These figures are estimates on abstract models. The whole block drew
-97.6 mW on the bench workload at TT in signoff_04 (77.5 mW of it in the
-macros), also an estimate, because
-the macros' power rests on their typical view. The chip's budget is now
-92.0 mW. Main's design gates the clocks of the twelve targets, gains and
-codes macros between accesses; its trial layout route_07 drew 70.849 mW
-(``runs/power_02.rst``), all of the gain in the macros' clock pins, which
-the kit's abstract Liberty charges at every edge. A memory compiler's view
-may charge an idle edge less, so the silicon gain may be smaller. The
-Release 1.3 layout's sign-off figure is in ``runs/release_1.3.rst`` once its
-run has ended. The specification allows 3%
+all. These figures are estimates on abstract models. The whole block draws
+70.94 mW on the bench workload's solve window at TT in Release 1.3
+(50.84 mW of it in the macros, 44.5 mW of that the fixed figure), against
+97.56 mW for Release 1.2; the specification's budget is 92.0 mW. It is an
+estimate too, because the macros' power rests on their typical view. The
+gain is in the macros' clock pins, which the twelve memory gates stop
+between accesses; the kit's abstract Liberty charges them at every edge, and
+a memory compiler's view may charge an idle edge less, so the silicon gain
+may be smaller. The trial layout route_07 drew 70.849 mW
+(``runs/power_02.rst``). The specification allows 3%
 static drop on each rail of the block, measured from the feed points. Your
 chip-level drop adds to it, so you must budget the two together.
 
-In signoff_04 the worst static drop is 1.89% (13.3 mV) on VDD, at the weight
-table, and 1.80% (12.6 mV) on VSS, at a clock buffer above the codes macros
-(``runs/ir_01.rst`` for the grid's trials).
+In signoff_08 (Release 1.3) the worst static drop is 1.86% (13.0 mV) on VDD,
+at the weight table, and 1.50% (10.5 mV) on VSS, at a clock leaf buffer above
+the codes macros (``runs/ir_01.rst`` for the grid's trials).
 
 While the block is idle (``BUSY`` low, no table command, no statistics beat
 for 32 clk_core cycles) no macro is enabled and the 17 clock gates of the
@@ -449,14 +451,16 @@ so you must apply the chip's own. Time them with propagated clocks, because
 the clock pins carry the tree latency. Every arc through a macro is an
 estimate.
 
-On the route_05 views, ``make handoff`` took about 7 minutes on two threads.
-The LEF read back with 288 of 288 ports on an outer edge of the L. The
-netlist, SPEF and function constraints timed with +35.1 ps of setup slack and
-+32.6 ps of hold slack at SS, and the shift constraints with +549.1 ps and
-+33.0 ps. The SS model matched the flat layout without derates to 0.00 ps on
-the setup time of ``stats_data[45]`` (83.9 ps rise, 64.9 ps fall), and it lies
-12.4 ps below the flat figure with 5% derates, which you must add. The census
-found no shape on M8, M9, V7, V8 or V9 (``runs/route_05.rst``).
+On the Release 1.3 views, ``make handoff`` took 8 minutes on two threads. The
+LEF read back with 288 of 288 ports on an outer edge of the L, and its 290
+pins equal those of Release 1.2's table. The netlist, SPEF and function
+constraints timed with +25.4 ps of setup slack and +26.1 ps of hold slack at
+SS, and the shift constraints with +587.7 ps and +38.7 ps. Each Liberty model
+is written in a session of its own. The SS model matched the flat layout
+without derates to 0.00 ps on the setup time of ``stats_data[21]`` (59.13 ps
+rise, 69.94 ps fall), and it lies 10.37 and 11.18 ps below the flat figure
+with 5% derates, which you must add. The census found no shape on M8, M9, V7,
+V8 or V9 (``runs/release_1.3.rst``).
 
 Errata
 ------
@@ -495,7 +499,7 @@ release records list the SHA-256 of each view (``runs/release_1.2.rst``,
 Open items
 ----------
 
-None. ``signoff/pending`` is empty, and signoff_05 ends in SIGNOFF PASS. The
-macros are abstract views with typical-only Liberty, so the timing of paths
+None. ``signoff/pending`` is absent, and Release 1.3's sign-off run
+signoff_08 ends in SIGNOFF PASS. The macros are abstract views with typical-only Liberty, so the timing of paths
 through them, their power and the IR drop are estimates
 (``doc/signoff.rst``).

@@ -102,7 +102,10 @@ the functional mode.
      - in
      - 1
      - clk_apb
-     - APB controls (AMBA APB, no pprot or pstrb)
+     - APB controls (AMBA APB, no pprot or pstrb). The bank starts a
+       transfer on ``apb_psel`` and answers in the next cycle, the access
+       phase; it does not read ``apb_penable``, so the master must keep to
+       the protocol's setup and access phases
    * - apb_paddr
      - in
      - 12

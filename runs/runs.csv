@@ -38,4 +38,6 @@ route_06,2026-12-27,2e6f41d,signoff,0.0416,0.000,0.0102,0,0,7939,56051,"ECO 1 fo
 power_01,2026-12-27,dc4eb3a,power,,,,,,,,"breakdown of route_06's sign-off power by group, role and unit (scripts/power_breakdown.py): macros' clock pins 31.2 mW, flip-flops 8.2, clock tree 6.7, logic 3.6, repair buffers 1.3, dummy loads 0.26, hold buffers 0.16, fixed macro figure 44.5; own estimate on route_05 and route_06 final within 0.1 mW of sign-off on clock, flip-flops and macros, logic 7.6 mW high"
 route_07,2026-12-27,564b3df,signoff,0.0112,0.000,0.0104,0,0,7948,56332,"trial of the memory clock gates (runs/power_02.rst), Release 1.2's ECO stage: power_mw 70.849 (route_06 97.753); own estimate at placement 69.67 and after the tree 78.78 mW (route_06 96.82 and 105.63); SIGNOFF FAIL on gatesim (0 of 24: a gated macro saw no edge by core cycle 2 from a random start) and record; own clock-gate check failed (targets gates' SE undriven); setup +11.2 ps at SS after -10.0 ps post-route"
 eco_04,2026-12-27,f8dd1bf,eco,0.0477,0.000,0.0104,0,0,,,"the ECO stage with the flow library's route procedure and a 30 ps setup target (40 ps margin) on route_07's post-route database, four threads, 36 min: setup -10.0 to +47.7 ps at SS; 15 cells changed, 28 nets rerouted, 0 markers; 28 of 28 clock wires restored; 2 rerouted signal wires closer to a clock wire than the clock rule (8 places)"
-release_1.3,2026-12-27,ff150d1,signoff,0.0254,0.000,0.0102,0,0,,55847,"release clone of e13d37e (pulled to ff150d1, power.mk only): flow in the first make signoff call (1 h 59 min) through the ECO stage (setup +5.2 to +25.4 ps at SS, 0 markers, 28 of 28 clock wires restored, 0 wires too close to clock wires); finish failed on a SPEF written twice by a parallel make handoff; the second call stopped at power-sources (name clash in power.mk); the third call (ff150d1, flow up to date) ended SIGNOFF PASS kanawha_ldc: 29 passed, power_mw 70.944, setup +25.4 ps at SS, gatesim 24 of 24, mutants 26 of 30 and 19 of 20, recorded in runs/signoff.csv; --release and own checks not ended when recorded; hand-off built and read back (pins equal to Release 1.2's table; func SS +25.4/+26.1 ps; shift +587.7/+38.7 ps)"
+release_1.3a,2026-12-27,ff150d1,signoff,0.0254,0.000,0.0102,0,0,,55847,"release clone of e13d37e (pulled to ff150d1, power.mk only): flow in the first make signoff call (1 h 59 min) through the ECO stage (setup +5.2 to +25.4 ps at SS, 0 markers, 28 of 28 clock wires restored, 0 wires too close to clock wires); finish failed on a SPEF written twice by a parallel make handoff; the second call stopped at power-sources (name clash in power.mk); the third call (ff150d1, flow up to date) ended SIGNOFF PASS kanawha_ldc: 29 passed, power_mw 70.944, setup +25.4 ps at SS, gatesim 24 of 24, mutants 26 of 30 and 19 of 20, recorded in runs/signoff.csv; its own checks then passed; its --release run was cut off by the end of the session; superseded by release_1.3, which rebuilt the same final.odb byte for byte; hand-off built and read back (pins equal to Release 1.2's table; func SS +25.4/+26.1 ps; shift +587.7/+38.7 ps)"
+eco_markers_01,2026-12-27,4dc88e7,eco,0.0900,0.000,0.0102,0,1,,,"make test-eco-route-markers on release_1.3a's post-route database (a path slowed past setup, detailed route held to two iterations), four threads, 26 min: the ECO stage left 1 marker, warned, wrote its own filled eco.odb with it and timed it; 2 rerouted signal wires closer to a clock wire than the clock rule (8 places, 39 nets); finish and sign-off not run on it"
+release_1.3,2026-12-27,03351f5,signoff,0.0254,0.000,0.0102,0,0,7913,55847,"Release 1.3: clean clone, empty build folder, one make signoff SIGNOFF_FLAGS=--record call (2 h 31 min, flow 1 h 53 min): SIGNOFF PASS kanawha_ldc: 29 passed (signoff_08), power_mw 70.944 (budget 92.0; Release 1.2 97.564), setup +25.4/+223.9/+285.5 ps, hold +10.2 ps at FF, IR 1.86%, gatesim 24 of 24, mutants 26 of 30 and 19 of 20; own checks passed; --release SIGNOFF PASS kanawha_ldc: 30 passed (record 18 of 18), 30 min; hand-off built and read back (pins equal to Release 1.2's table); final.odb equal to release_1.3a's byte for byte"

@@ -7,65 +7,64 @@ and sends the LED drive codes and the predicted luminance out on two streams.
 It is one flat block, `kanawha_ldc`, in ASAP7 on a seven-metal stack (M1 to M7)
 at 891 MHz, with about 50,000 cells and 13 SRAM macros.
 
-![Routed layout of run route_05, cells coloured by unit](runs/route_05.png)
+![Routed layout of the Release 1.3 run, cells coloured by unit](runs/release_1.3.png)
 
-Release 1.2 is **signed off**. It is the route_05 layout after ECO 1
-(revision 0x02 in `ID`), which mends a lost `DROPPED` interrupt after a core
-reset. `make signoff` in a clean clone of main at commit e7af6ea (run
-signoff_06) ends in SIGNOFF PASS for both configurations: `kanawha_ldc`
-(route_05, Release 1.1) and `kanawha_ldc_eco1` (the ECO 1 layout), and the
-project's own checks pass on both layouts. `signoff/pending` is empty. See
-Release 1.2 below.
-
-Main has since folded ECO 1 into its source: `rtl/` is revision 0x02, and
-`make signoff` builds and judges one layout with one configuration,
-`signoff/kanawha_ldc.toml`. Release 1.3, a new layout of the same design for
-the chip's power budget of at most 92.0 mW on the workload, is under way:
-see Release 1.3 below. Until it is signed off, Release 1.2 is the hand-off.
+Release 1.3 is **signed off**. It is a new layout of Release 1.2's design
+(revision 0x02 in `ID`), with ECO 1 folded into the source and a clock gate in
+front of each idle memory, for the chip's power budget of at most 92.0 mW on
+the workload. In a clean clone of main at commit 03351f5, with an empty build
+folder, one `make signoff SIGNOFF_FLAGS=--record` call (run signoff_08) ended
+in `SIGNOFF PASS kanawha_ldc: 29 passed`, with `power_mw` 70.944 (Release 1.2:
+97.564), and every own check passed. On the same build, `signoff run
+--release` ended in `SIGNOFF PASS kanawha_ldc: 30 passed` (`record` 18 of 18),
+and `make handoff` built and read back every view, with pins, pin order and
+outline equal to Release 1.2's. `signoff/pending` is absent: nothing is open.
+See Release 1.3 below and `runs/release_1.3.rst`. Release 1.2 (commit e7af6ea)
+was the hand-off before it; it stays buildable there.
 
 ## Targets and results
 
-Every figure below comes from run signoff_05 (`runs/signoff_05.rst`), which
-judged the route_05 layout rebuilt at commit d042637, unless the row names
-another run. The ECO 1 layout's figures are in the Release 1.2 section; they
-differ from these only where that section says.
+Every figure below comes from the Release 1.3 run (sign-off run signoff_08
+at commit 03351f5, `runs/release_1.3.rst`) unless the row names another run.
 
 | Target | Limit | Result | Run | State |
 | --- | --- | --- | --- | --- |
-| Solve time, last statistic to last drive code | 891,000 cycles | 777,660 cycles | signoff_05 (bench `test=workload`) | closed |
-| Synthesized cells | about 50,000 (at most 150,000) | 51,585 (48,213 logic) at 12 lanes | signoff_05 | closed |
-| Outline of the RTL freeze | 59,129 to 59,130 um2 | 59,129.9 um2 (307.584 x 192.240 um) | signoff_05 (`goals`) | closed |
-| Utilization of the L at the floorplan | 52% | 52.2% | signoff_05 (own floorplan check) | closed |
-| Setup, func, SS / TT / FF (extracted, 5% OCV) | 0 ps | +36.7 / +188.0 / +267.2 ps | signoff_05 | closed |
-| Setup, shift, SS | 0 ps | +549.1 ps | signoff_05 | closed |
-| Hold, worst corner | 0 ps | +9.9 ps at FF | signoff_05, runs/eco_03.rst | closed |
-| Clock-pin slew at TT | 60 ps | 21.5 ps | signoff_05, runs/clock_leaf_01.rst | closed |
-| Port registers, spread from the mean | 5% of the period (56.1 ps) | 38.6 ps | signoff_05, runs/port_skew_01.rst | closed |
-| Slew | Liberty's 320 ps | 295.9 ps worst | signoff_05, runs/eco_03.rst | closed |
-| Capacitance | Liberty's limits | met | signoff_05 | closed |
-| Buffer at every port | all | all 263 data, reset and scan ports | signoff_05, runs/port_buffers_01.rst | closed |
-| Scan chains | at most 500 flip-flops, one clock each | 16 chains, 315 to 468; shift simulation 16 of 16 | signoff_05 (own checks) | closed |
-| Hold buffers at the clock-tree stage | | 2,636 (5,725 in route_03) | runs/scan_hold_01.rst, route_05 | |
-| Strap occupancy M6 / M7 | 15% / 25% | 12.27% / 4.13% | signoff_05 (own checks), runs/route_05.rst | closed |
-| SLVT share of cells | 32% | 5.67% | signoff_05 (own checks) | closed |
-| Static IR drop | 3% | 1.89% VDD, 1.80% VSS | signoff_05, runs/ir_01.rst | closed |
-| Layers of the GDS | none on M8, M9, V7, V8 | none | signoff_05 (own checks), runs/route_05.rst | closed |
-| Router violations | 0 | 0 | signoff_05 | closed |
-| DRC | no class beyond a stock block's | 3 of 3 | signoff_05 | closed |
-| LVS | clean | 7 of 7 | signoff_05 | closed |
-| Gate-level simulation | every run, four starts, both netlists | 24 of 24, with the memory-enable monitor | signoff_05 | closed |
-| Memory enables (rules M1 to M5) | no breach in any run | none, in every run on the RTL and both netlists | signoff_05 (bench and gatesim), runs/power_rules_01.rst | closed |
-| Clock gates (rules G1 to G4) | no breach in any run | none: 12 of 12 runs on the RTL and on each netlist | signoff_05 (own checks), runs/clock_gate_02.rst | closed |
-| Clock-domain crossings | | 10 of 10 | signoff_05 | closed |
-| Power on the workload | | 97.6 mW (estimate, typical macro views) | signoff_05 | |
-| Line and branch coverage | 90% | 100% (one exclusion) | signoff_05 | closed |
-| Mutants caught, all / control | 85% / 70% | 86.7% (26 of 30) / 95% (19 of 20) | signoff_05 | closed |
-| Four-state reset simulation | no unknown control output | none | signoff_05 (own checks) | closed |
+| Power on the workload's solve window (estimate, typical macro views) | 92.0 mW | 70.944 mW (Release 1.2: 97.564) | signoff_08 (`goals`) | closed |
+| Solve time, last statistic to last drive code | 891,000 cycles | 777,660 cycles | signoff_08 (bench `test=workload`) | closed |
+| Synthesized cells | about 50,000 (at most 150,000) | 51,467 (48,096 logic) at 12 lanes | signoff_08 | closed |
+| Outline of the RTL freeze | 59,129 to 59,130 um2 | 59,129.9 um2 (307.584 x 192.240 um) | signoff_08 (`goals`) | closed |
+| Pins, pin order and outline | Release 1.2's | 290 of 290 pins equal to Release 1.2's table | release_1.3 (`make handoff`) | closed |
+| Utilization of the L at the floorplan | 52% | 52.1% | release_1.3 (own floorplan check) | closed |
+| Setup, func, SS / TT / FF (extracted, 5% OCV) | 0 ps; the project's goal at SS 20 ps | +25.4 / +223.9 / +285.5 ps | signoff_08 | closed |
+| Setup, shift, SS | 0 ps | +587.7 ps | signoff_08 | closed |
+| Hold, func, SS / TT / FF | 0 ps | +26.1 / +21.1 / +10.2 ps | signoff_08 | closed |
+| Clock-pin slew at TT | 60 ps | 21.6 ps | signoff_08 | closed |
+| Port registers, spread from the mean | 5% of the period (56.1 ps) | 38.8 ps | signoff_08 | closed |
+| Slew | Liberty's 320 ps | 297.8 ps worst | signoff_08 | closed |
+| Capacitance | Liberty's limits | 15.8 fF worst (at most 23.0) | signoff_08 | closed |
+| Buffer at every port | all | all | signoff_08 (`electrical`) | closed |
+| Scan chains | at most 500 flip-flops, one clock each | 16 chains, 315 to 469 (7,107 flip-flops); shift simulation 16 of 16 | release_1.3 (scan shift simulation) | closed |
+| Hold buffers at the clock-tree stage | | 2,905 (route_05: 2,636) | release_1.3 | |
+| Strap occupancy M6 / M7 | 15% / 25% | 12.27% / 4.13% | release_1.3 (`make handoff`) | closed |
+| SLVT share of cells | 32% | 5.08% | signoff_08 (own checks) | closed |
+| Static IR drop | 3% | 1.86% VDD, 1.50% VSS | signoff_08 | closed |
+| Layers of the GDS | none on M8, M9, V7, V8 | none | signoff_08 (own checks) | closed |
+| Router violations | 0 | 0 | signoff_08 | closed |
+| DRC | no class beyond a stock block's | 3 of 3 | signoff_08 | closed |
+| LVS | clean | 7 of 7 | signoff_08 | closed |
+| Gate-level simulation | every run, four starts, both netlists | 24 of 24, with the memory-enable monitor | signoff_08 | closed |
+| Memory enables (rules M1 to M5) | no breach in any run | none, in every run on the RTL and both netlists | signoff_08 (bench and gatesim) | closed |
+| Clock gates (rules G1 to G4, G6) | no breach in any run | none: 12 of 12 runs on the RTL and on each netlist, 17 gates | signoff_08 (own checks) | closed |
+| Clock gates in scan shift (rule G5) | every gate at every shift edge | 17 of 17 gates; fails with a gate held closed | release_1.3 (scan shift simulation) | closed |
+| Clock-domain crossings | | 10 of 10 | signoff_08 | closed |
+| Line and branch coverage | 90% | 100% (one exclusion) | signoff_08 | closed |
+| Mutants caught, all / control | 85% / 70% (26 of 30 / 14 of 20) | 86.7% (26 of 30) / 95% (19 of 20) | signoff_08 | closed |
+| Four-state reset simulation | no unknown control output | none | signoff_08 (own checks) | closed |
 
 The macros are abstract views with typical-only Liberty, so their timing,
 power and IR figures are estimates.
 
-## Release 1.3 (sign-off run passed; release procedure not complete)
+## Release 1.3
 
 The chip's budget asks for at most 92.0 mW on the workload's solve window,
 where Release 1.2 drew 97.56 mW (signoff_06). Release 1.3 is a new
@@ -74,53 +73,66 @@ and pins.
 
 What changed:
 
-- ECO 1 is folded into the source, with its bench now locked
-  (`runs/power_01.rst` has the baseline route_06 that this built).
+- ECO 1 is folded into the source, with its bench now locked. route_06 built
+  the folded design through Release 1.2's flow, unchanged, as the baseline
+  (`runs/power_01.rst`, with the breakdown by group, role and unit).
 - A clock gate in front of each targets, gains and codes macro, open at each
   access, at the edge after it and in reset (rule G6 of the specification's
   "Power behaviour"). The kit's abstract Liberty charges each macro 1.345 pJ
   at every clock edge, 2.40 mW on a free-running clock, and twelve of the
   thirteen macros idle through most of the solve window
   (`runs/power_02.rst`). The tree step places each gate where the memory's
-  own clock buffer stood.
+  own clock buffer stood. This was the one recovery step: it alone took the
+  trial layout route_07 about 21 mW under the budget, so the other
+  candidates of the breakdown were not taken (their figures on route_06 are
+  in `runs/power_02.rst`).
 - The ECO stage routes through a procedure of the flow library
   (`flow/common/eco_route.tcl`), carries a route with markers on to
-  sign-off, counts rerouted wires that come closer to a clock wire than the
-  clock rule, and repairs setup to a 40 ps margin when the slack is under
-  30 ps at SS.
+  sign-off (`make test-eco-route-markers`), counts rerouted wires that come
+  closer to a clock wire than the clock rule, and repairs setup to a 40 ps
+  margin when the slack is under 30 ps at SS.
 - New own checks: implicit nets in the RTL, G5 in the scan shift
   simulation, the hand-off LEF's pins against Release 1.2's, and an own
   power estimate at placement and after the clock tree.
+- The project keeps its open items in `signoff/pending` alone, and has no
+  `tb/pending`.
 
-Power on the workload by group, in mW (sign-off's figures; route_07 is the
-trial of the memory gates, before two RTL fixes and the ECO stage's margin):
+Power on the workload by group, in mW (sign-off's figures):
 
-| Group | Release 1.2 (signoff_06) | route_06 (baseline) | route_07 (trial) | Release 1.3 run |
-| --- | --- | --- | --- | --- |
-| Total (`power_mw`) | 97.564 | 97.753 | 70.849 | 70.944 |
-| Macro group (fixed 44.5 + Liberty) | 77.548 | 77.548 | 50.839 | 50.840 |
-| Clock | 6.866 | 7.039 | 6.826 | 6.959 |
-| Sequential | 8.180 | 8.172 | 8.195 | 8.155 |
-| Combinational | 4.971 | 4.993 | 4.989 | 4.989 |
-| Internal / switching / leakage | 44.852 / 6.430 / 1.781 | 45.030 / 6.446 / 1.777 | 18.220 / 6.348 / 1.781 | 18.303 / 6.363 / 1.778 |
+| Group | Release 1.2 (signoff_06) | route_06 (baseline) | Release 1.3 (signoff_08) |
+| --- | --- | --- | --- |
+| Total (`power_mw`) | 97.564 | 97.753 | 70.944 |
+| Macro group (fixed 44.5 + Liberty) | 77.548 | 77.548 | 50.840 |
+| Clock | 6.866 | 7.039 | 6.959 |
+| Sequential | 8.180 | 8.172 | 8.155 |
+| Combinational | 4.971 | 4.993 | 4.989 |
+| Internal / switching / leakage | 44.852 / 6.430 / 1.781 | 45.030 / 6.446 / 1.777 | 18.303 / 6.363 / 1.778 |
 
-The release run (`runs/release_1.3.rst`) built the layout in a clean clone
-of main from an empty build folder. Its ECO stage took setup from +5.2 to
-+25.4 ps at SS with 0 markers, and `make handoff` built and read back every
-view, with pins equal to Release 1.2's. Its first two `make signoff` calls
-failed, on a SPEF written twice by a parallel hand-off and on a name clash in
-`power.mk` (mended in ff150d1). The third call, at ff150d1 with every flow
-stage up to date, ended in `SIGNOFF PASS kanawha_ldc: 29 passed; not
-applicable: frozen, antenna, levels, faults, record`, with `power_mw` 70.944
-(the budget is 92.0) and setup +25.4 ps at SS (the project's goal 20 ps).
-The release procedure asks for one make call and one `--release` run; the
-run took three calls. Its own checks passed; its `--release` run had not
-ended when this was written. Until a single-call run and `--release` confirm it,
-Release 1.2 stays the signed-off hand-off.
+The whole gain is in the macros' clock pins (33.05 to 6.34 mW of Liberty
+power). It rests on the kit's abstract macro views, which charge every clock
+edge the same; a memory compiler's view may charge an idle edge less, so the
+gain on silicon may be smaller. Setup at SS spent 11.3 ps of Release 1.2's
+margin (+36.7 to +25.4 ps).
 
-![Routed layout of the Release 1.3 run, cells coloured by unit](runs/release_1.3.png)
+What is open (none of it fails a check):
 
-## Release 1.2
+- Mutant 11 holds one memory gate open and survives in the sign-off run; only
+  the own clock-gate check sees it (G6). The bar of 26 of 30 is met exactly.
+- `make mutant-proof-28` stays undecided (30 minutes), so survivor 28 rests on
+  the reasoning in `doc/verification.rst`.
+- The own power estimate's logic group reads 7.7 mW above sign-off's; only
+  its clock, flip-flop and macro groups are used to judge ideas.
+- From earlier releases, unchanged: the approximations of memory rule M3
+  (`doc/verification.rst`, "Power behaviour"); the APB bank does not read
+  `apb_penable` (`doc/interface.rst`, "Ports"); one clock leaf's copy sees a
+  76.6 ps edge (`runs/clock_leaf_01.rst`).
+
+An earlier attempt at the release run (release_1.3a) needed three make
+calls: a hand-off started beside the flow before its finish stage was done,
+and a clash of make variables in `power.mk`, stopped the first two. Its
+final database equals Release 1.3's byte for byte (`runs/release_1.3.rst`).
+
+## Release 1.2 (history)
 
 Release 1.2 mends review case R20. After a core reset, a statistics beat that
 the ingest drops in the first clk_apb cycles after the release was counted in
@@ -161,7 +173,7 @@ their pins on the unchanged route_05 layout. ECO 1 routes with those rules
 taken off and puts them, and the clock nets' first-route wires, back
 afterwards (`runs/eco1_01.rst`).
 
-What is signed off: the ECO 1 layout of commit e7af6ea, by signoff_06 and the
+What was signed off: the ECO 1 layout of commit e7af6ea, by signoff_06 and the
 release run (`runs/release_1.2.rst`). On signoff_06's build, `signoff run
 signoff/kanawha_ldc_eco1.toml --release` ended in SIGNOFF PASS with 31 checks
 passed (`record` 18 of 18), and `make eco1-handoff` built the views and read
