@@ -46,6 +46,7 @@ early: flow-ci
 -include power.mk
 -include eco_route.mk
 -include scan.mk
+-include reset_phase.mk
 
 # Full sign-off: layout from a clean checkout, the sign-off command, then the own checks
 signoff: signoff-layout power-sources
@@ -54,4 +55,4 @@ signoff: signoff-layout power-sources
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-test: model-test lint-implicit test-lint-implicit test-scan-gates-cases function clock-gate test-power-rules flow-ci early reset-x test-reset-x test-vt-mix test-strap-occupancy test-clock-gate-netlist
+test: model-test check-period test-check-period lint-implicit test-lint-implicit test-scan-gates-cases function clock-gate test-power-rules flow-ci early reset-x test-reset-x test-vt-mix test-strap-occupancy test-clock-gate-netlist

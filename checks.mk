@@ -14,7 +14,7 @@ CHECK_DESIGN := design.json
 RESET_X_BENCH := tests/reset_x/reset_x_tb.sv
 CHECK_JOBS ?= 4
 
-.PHONY: lint-implicit test-lint-implicit own-checks reset-x vt-mix layer-census clock-gate clock-gate-netlist test-own-checks test-reset-x test-vt-mix test-strap-occupancy test-power-rules test-clock-gate-netlist power-sources
+.PHONY: check-period test-check-period lint-implicit test-lint-implicit own-checks reset-x vt-mix layer-census clock-gate clock-gate-netlist test-own-checks test-reset-x test-vt-mix test-strap-occupancy test-power-rules test-clock-gate-netlist power-sources
 
 reset_x_command = python3 scripts/reset_x_sim.py --design $(CHECK_DESIGN) --bench $(RESET_X_BENCH) \
 	--work $(CHECKS_BUILD)/reset_x 2>&1 | tee $(CHECKS_BUILD)/reset_x.log
@@ -129,6 +129,20 @@ test-strap-occupancy: $(PDN_STAMP)
 	@echo "test-strap-occupancy: the check failed on a grid with extra M7 straps, as expected"
 
 # No implicit net in the RTL
+# The core period stands in design.json; the SDCs and the locked limits must agree with it
+check-period:
+	python3 scripts/check_period.py
+
+# The check must fail on a functional SDC with one crossing bound left at the 891 MHz period
+test-check-period:
+	mkdir -p $(CHECKS_BUILD)/tests
+	sed '0,/set_max_delay -ignore_clock_latency \$$clk_core_period -from \[get_clocks clk_pix\]/s//set_max_delay -ignore_clock_latency 1122 -from [get_clocks clk_pix]/' \
+	  constraints/kanawha_ldc.func.sdc > $(CHECKS_BUILD)/tests/period_bad.sdc
+	! python3 scripts/check_period.py --func-sdc $(CHECKS_BUILD)/tests/period_bad.sdc > $(CHECKS_BUILD)/tests/period_bad.log 2>&1
+	grep -q '^check_period: MISS .*bound 1122 is not \$$clk_core_period' $(CHECKS_BUILD)/tests/period_bad.log
+	grep '^check_period: MISS' $(CHECKS_BUILD)/tests/period_bad.log
+	@echo "test-check-period: the check failed on a bound left at 1122 ps, as expected"
+
 lint-implicit:
 	python3 scripts/lint_implicit.py --work $(CHECKS_BUILD)/lint_implicit
 

@@ -25,8 +25,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1.122,
-      "target_ns": 1.122
+      "period_ns": 1.010,
+      "target_ns": 1.010
     },
     {
       "port": "clk_pix",

@@ -1,7 +1,10 @@
 # Kanawha-LDC functional mode
 
 # Clocks
-create_clock -name clk_core -period 1122 [get_ports clk_core]
+# The core period in ps: design.json's first clock times 1000 (make check-period compares them).
+# The crossings and the reset ports below are bounded to one core period.
+set clk_core_period 1010
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 create_clock -name clk_pix -period 1683 [get_ports clk_pix]
 create_clock -name clk_apb -period 10000 [get_ports clk_apb]
 
@@ -83,22 +86,22 @@ set_input_delay -clock clk_pix 0 [get_ports rst_pix_n]
 set_input_delay -clock clk_apb 0 [get_ports rst_apb_n]
 
 # The resets are asserted asynchronously and released through synchronizers, so their ports are bounded to one core period and carry no hold check.
-set_max_delay -ignore_clock_latency 1122 -from [get_ports {rst_core_n rst_pix_n rst_apb_n}]
+set_max_delay -ignore_clock_latency $clk_core_period -from [get_ports {rst_core_n rst_pix_n rst_apb_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_pix_n rst_apb_n}]
 
 # Crossings
 # Pixel to core through the statistics FIFO, whose pointers are Gray-coded and synchronized, so the crossing is bounded to one core period with no hold check.
-set_max_delay -ignore_clock_latency 1122 -from [get_clocks clk_pix] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $clk_core_period -from [get_clocks clk_pix] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_core]
 
 # Core to pixel for the FIFO read pointer and the core reset copy, both synchronized, so bounded to one core period with no hold check.
-set_max_delay -ignore_clock_latency 1122 -from [get_clocks clk_core] -to [get_clocks clk_pix]
+set_max_delay -ignore_clock_latency $clk_core_period -from [get_clocks clk_core] -to [get_clocks clk_pix]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_pix]
 
 # APB to core through request and acknowledge handshakes, whose data is held while the request crosses, so bounded to one core period with no hold check.
-set_max_delay -ignore_clock_latency 1122 -from [get_clocks clk_apb] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $clk_core_period -from [get_clocks clk_apb] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
 
 # Core to APB for acknowledges and status, synchronized or held stable, so bounded to one core period with no hold check.
-set_max_delay -ignore_clock_latency 1122 -from [get_clocks clk_core] -to [get_clocks clk_apb]
+set_max_delay -ignore_clock_latency $clk_core_period -from [get_clocks clk_core] -to [get_clocks clk_apb]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]

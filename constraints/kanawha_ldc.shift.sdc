@@ -1,5 +1,9 @@
 # Kanawha-LDC scan shift mode
 
+# The functional core period in ps: design.json's first clock times 1000 (make check-period compares them).
+# The crossings below are bounded to one functional core period, as in the functional mode.
+set clk_core_func_period 1010
+
 # Clocks
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name clk_pix -period 10000 [get_ports clk_pix]
@@ -75,17 +79,17 @@ set_case_analysis 1 [get_ports {rst_core_n rst_pix_n rst_apb_n}]
 
 # Crossings
 # Pixel to core through the statistics FIFO, whose pointers are Gray-coded and synchronized, so the crossing is bounded to one core period with no hold check.
-set_max_delay -ignore_clock_latency 1122 -from [get_clocks clk_pix] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $clk_core_func_period -from [get_clocks clk_pix] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_core]
 
 # Core to pixel for the FIFO read pointer and the core reset copy, both synchronized, so bounded to one core period with no hold check.
-set_max_delay -ignore_clock_latency 1122 -from [get_clocks clk_core] -to [get_clocks clk_pix]
+set_max_delay -ignore_clock_latency $clk_core_func_period -from [get_clocks clk_core] -to [get_clocks clk_pix]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_pix]
 
 # APB to core through request and acknowledge handshakes, whose data is held while the request crosses, so bounded to one core period with no hold check.
-set_max_delay -ignore_clock_latency 1122 -from [get_clocks clk_apb] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $clk_core_func_period -from [get_clocks clk_apb] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
 
 # Core to APB for acknowledges and status, synchronized or held stable, so bounded to one core period with no hold check.
-set_max_delay -ignore_clock_latency 1122 -from [get_clocks clk_core] -to [get_clocks clk_apb]
+set_max_delay -ignore_clock_latency $clk_core_func_period -from [get_clocks clk_core] -to [get_clocks clk_apb]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]

@@ -111,7 +111,7 @@ Clocks
      - Setup uncertainty
      - Domain
    * - clk_core
-     - 1.122 ns (891 MHz)
+     - 1.010 ns (990 MHz); 1.122 ns (891 MHz) on the 891 MHz part
      - 10.0 ns
      - 34 ps
      - Solver, memories, output streams, FIFO read side
@@ -126,12 +126,12 @@ Clocks
      - 300 ps
      - APB register bank and interrupt
 
-The three clocks are asynchronous to each other. clk_core runs at 3/2 of the
-clk_pix frequency, but the block assumes no phase relation between them, so
-they may come from different sources. Hold uncertainty is 10 ps on every
+The three clocks are asynchronous to each other. clk_core runs at 5/3 of the
+clk_pix frequency (3/2 on the 891 MHz part), but the block assumes no phase
+relation between them, so they may come from different sources. Hold uncertainty is 10 ps on every
 clock. Every crossing inside the block goes through a synchronizer, a
 Gray-coded FIFO pointer or a request and acknowledge handshake, and the
-constraints bound each direction to one core period (1.122 ns) with no hold
+constraints bound each direction to one core period (1.010 ns) with no hold
 check. You need no constraint between the clocks at the chip level beyond
 declaring them asynchronous.
 
@@ -166,10 +166,10 @@ The block has two modes, each with its own file in ``constraints/``.
        15 as statistics
      - 5.0 ns each way on every port
    * - Resets
-     - Bounded to 1.122 ns from the port, no hold check
+     - Bounded to one core period (1.010 ns) from the port, no hold check
      - Held released, so not timed
    * - Crossings
-     - Bounded to 1.122 ns in each direction between the clocks, no hold check
+     - Bounded to one core period (1.010 ns) in each direction between the clocks, no hold check
      - As in the function mode
    * - Derates
      - 5% on cells and nets, 10% on the SRAM macros

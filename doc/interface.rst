@@ -27,7 +27,7 @@ the functional mode.
      - in
      - 1
      -
-     - Core clock, 891 MHz (1.122 ns)
+     - Core clock, 990 MHz (1.010 ns); 891 MHz (1.122 ns) on the 891 MHz part
    * - rst_core_n
      - in
      - 1

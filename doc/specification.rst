@@ -26,7 +26,7 @@ Clocks and resets
      - Setup uncertainty
      - Domain
    * - clk_core
-     - 1.122 ns (891 MHz)
+     - 1.010 ns (990 MHz); the 891 MHz part runs it at 1.122 ns
      - 34 ps
      - Solver, memories, output streams, FIFO read side
    * - clk_pix
@@ -768,7 +768,7 @@ Budgets
      - The last code of a group is written within ``8 + LANES`` cycles of the
        group's last product
    * - Logic cycle
-     - 1.122 ns less 34 ps of uncertainty and a 5% derate leaves about 1.03 ns
+     - 1.010 ns less 34 ps of uncertainty and a 5% derate leaves about 0.93 ns
        for clock-to-output, logic, wire and setup. The macros' typical-only view
        takes a 10% derate, so their clock-to-output is about 265 ps.
    * - Cells

@@ -59,7 +59,7 @@ Testbench
 ---------
 
 ``tb/kanawha_ldc_tb.sv`` and ``tb/ldc_reference_pkg.sv`` form the bench. It
-uses ``timescale 1ns/1ps``. clk_core runs at 1.122 ns (or the ``+period_ns``
+uses ``timescale 1ns/1ps``. clk_core runs at design.json's period, 1.010 ns (or the ``+period_ns``
 given), clk_pix at 1.683 ns and clk_apb at 10.0 ns, started at unrelated
 phases. Every reset is applied at the specification's minimum length: 40 ns
 for ``rst_core_n`` and ``rst_apb_n`` and 7 ns for ``rst_pix_n``.

@@ -10,14 +10,15 @@ cells = 100000
 ir_drop_pct = 3
 
 [timing]
-# Crossings and asynchronous inputs, one core period
-max_delay_ns = 1.122
+# Crossings and asynchronous inputs, one core period of the 990 MHz grade
+max_delay_ns = 1.010
 
-# Functional periods
+# Functional periods: the core at 990 MHz, 5/3 of the pixel clock, a grade
+# that also serves the 891 MHz part; pixel and APB clocks as before
 [[timing.clock]]
 name = ["clk_core"]
 modes = ["func"]
-period_ns = 1.122
+period_ns = 1.010
 
 [[timing.clock]]
 name = ["clk_pix"]
@@ -102,7 +103,7 @@ to_ns = "solve_end_ns"
 macro_mw.fakeram_256x128 = 3.5
 macro_mw.fakeram_256x64 = 2.5
 
-# Eight iterations within 1.0 ms of the last statistic at 891 MHz
+# Eight iterations within 1.0 ms of the last statistic, counted at the 891 MHz grade
 [[goal]]
 figure = "bench_solve_cycles"
 max = 891000

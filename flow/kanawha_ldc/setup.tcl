@@ -61,7 +61,17 @@ proc corner_libs {corner {tags {L R SL}}} {
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Synthesis
-set clock_period 1122
+# The core period in ps, from design.json's first clock (the one place that holds it)
+proc design_core_period_ps {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {"clocks"\s*:\s*\[\s*\{\s*"port"\s*:\s*"clk_core"\s*,\s*"period_ns"\s*:\s*([0-9.]+)} $text -> period_ns]} {
+    error "setup: no clk_core period_ns as the first clock in $path"
+  }
+  return [expr {round($period_ns * 1000.0)}]
+}
+set clock_period [design_core_period_ps $root/design.json]
 set mapping_vt_tags {L SL}
 set flop_liberty $library_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 set tie_high {TIEHIx1_ASAP7_75t_L H}
