@@ -47,6 +47,7 @@ early: flow-ci
 -include eco_route.mk
 -include scan.mk
 -include reset_phase.mk
+-include part.mk
 
 # Full sign-off: layout from a clean checkout, the sign-off command, then the own checks
 signoff: signoff-layout power-sources

@@ -30,7 +30,7 @@ GLOBAL_ROUTE_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) flow/kanawha_
 ROUTE_HASH := $(call stage_hash,$(FLOW_COMMON) flow/kanawha_ldc/route.tcl,$(GLOBAL_ROUTE_HASH))
 GDS_FILES := flow/common/stream_gds.py flow/common/gds_image.py scripts/layer_census.py
 ECO_FILES := flow/kanawha_ldc/extract.tcl flow/kanawha_ldc/eco_round.tcl
-POST_ROUTE_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) $(ECO_FILES) flow/kanawha_ldc/post_route.tcl,$(ROUTE_HASH))
+POST_ROUTE_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) $(ECO_FILES) flow/common/eco_route.tcl flow/kanawha_ldc/post_route.tcl,$(ROUTE_HASH))
 ECO_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) $(ECO_FILES) flow/common/eco_route.tcl flow/kanawha_ldc/eco.tcl,$(POST_ROUTE_HASH))
 FINISH_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) $(REPORT_FILES) $(GDS_FILES) flow/kanawha_ldc/finish.tcl,$(ECO_HASH))
 

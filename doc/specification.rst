@@ -42,6 +42,16 @@ The three clocks are mutually asynchronous, and hold uncertainty is 10 ps on
 each. In the ``shift`` mode all three run at 10.0 ns from the same ports, and
 ``scan_en`` and ``scan_mode`` are 1.
 
+The block serves two parts from one layout. The 990 MHz part runs clk_core at
+5/3 of the pixel clock, 1.010 ns, and the block is built and signed off at that
+period. The 891 MHz part runs it at 3/2 of the pixel clock, 1.122 ns, with the
+same pixel and APB clocks. Hold does not depend on the core period, and every
+core setup path and every one-period bound has 112 ps more on that part.
+``make part-891`` runs the bench and the clock-gate check at 1.122 ns on the
+RTL and the final netlist, and times the final layout at 1.122 ns at SS and
+FF. The solve-time limit is counted in core cycles, 891,000, which is 1.0 ms
+on the 891 MHz part and 0.9 ms on the 990 MHz part.
+
 Every reset port feeds one or more reset synchronizers (``ldc_reset_sync``),
 one for each clock that it reaches. A synchronizer has two flip-flops with
 asynchronous set or clear, which assert its output ``reset_gate_n`` at once and
@@ -650,7 +660,10 @@ its ``ce_in`` is high at that edge; it is written when ``we_in`` is high too.
    * - M1
      - Reset: no macro is enabled from edge 4 of a core reset until
        ``rst_core_n`` rises. The first three edges may finish an access that
-       was under way.
+       was under way. Edges count from the first that the reset synchronizer
+       samples after the fall: an edge within its set delay and setup time of
+       the fall, a few tens of ps, samples the reset as released, as for any
+       asynchronous input.
    * - M2
      - Idle: no macro is enabled while the core is idle.
    * - M3

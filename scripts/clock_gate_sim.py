@@ -162,6 +162,7 @@ def main():
     parser.add_argument("--run", action="append", default=[], help="plusargs of one run (default: all of design.json)")
     parser.add_argument("--patch", action="append", default=[], nargs=3, metavar=("FILE", "OLD", "NEW"))
     parser.add_argument("--design", default="design.json", help="the design file that lists the RTL and the bench")
+    parser.add_argument("--period", type=float, help="core period in ns (default: design.json's first clock)")
     parser.add_argument("-j", "--jobs", type=int, default=4)
     arguments = parser.parse_args()
 
@@ -177,7 +178,7 @@ def main():
     sources = [os.path.join(ROOT, path) for path in design["files"]]
     bench = [os.path.join(ROOT, path) for path in design["bench"]["files"]]
     runs = arguments.run or design["bench"]["plusargs"]
-    period = design["clocks"][0]["period_ns"]
+    period = arguments.period or design["clocks"][0]["period_ns"]
     for path in sources + bench + [MONITOR, MACRO_MODELS]:
         if not os.path.isfile(path):
             fail(f"{path} not found")
@@ -190,7 +191,8 @@ def main():
             fail(f"{netlist} not found")
         # The macro wrappers stay: a netlist keeps the macros but not their RTL wrappers
         sources = [netlist]
-    say(f"design: {'netlist ' + arguments.netlist if arguments.netlist else 'RTL'} of {arguments.design}; {len(runs)} runs")
+    say(f"design: {'netlist ' + arguments.netlist if arguments.netlist else 'RTL'} of {arguments.design}; {len(runs)} runs "
+        f"at a core period of {period} ns")
 
     # Build: packages first, then models, design, bench and monitor
     models = kit_cell_models(work, sources, arguments.netlist)

@@ -66,6 +66,37 @@ if {$check eq "shift"} {
   report_slack "shift SS"
 }
 
+# Flat netlist at one corner with the core clock at another part's period.
+# The core period and the one-period bounds of the crossings and resets take the new value; the rest stays.
+if {$check eq "period"} {
+  set corner $::env(HANDOFF_CORNER)
+  set period_ps $::env(HANDOFF_PERIOD_PS)
+  foreach lib [concat [corner_libs $corner] $macro_libs] {
+    read_liberty $lib
+  }
+  read_verilog $out_dir/$design.v
+  link_design $design
+  read_spef $out_dir/$design.spef
+  set source [open $out_dir/$design.func.sdc]
+  set text [read $source]
+  close $source
+  if {![regexp {create_clock -name clk_core -period (\S+) } $text -> old_period]} {
+    error "handoff_check_sta: no clk_core clock in $design.func.sdc"
+  }
+  set clocks [regsub "create_clock -name clk_core -period $old_period " $text "create_clock -name clk_core -period $period_ps " text]
+  set bounds [regsub -all -line "^(\\s+.*\\\]) $old_period\$" $text "\\1 $period_ps" text]
+  if {$clocks != 1 || $bounds != 5} {
+    error "handoff_check_sta: changed $clocks core clocks and $bounds bounds of $old_period ps, expected 1 and 5"
+  }
+  set copy $work_dir/$design.func.${period_ps}ps.sdc
+  set target [open $copy w]
+  puts -nonewline $target $text
+  close $target
+  read_sdc $copy
+  puts "handoff_check_sta: read $design.v, $design.spef and $design.func.sdc with clk_core and its $bounds bounds at $period_ps ps in place of $old_period"
+  report_slack "func $corner at $period_ps ps"
+}
+
 # Timing models
 if {$check eq "model"} {
   read_liberty $out_dir/$design.ss.lib
