@@ -27,12 +27,12 @@ PLACE_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) $(SCAN_FILES) flow/k
 REPORT_FILES := flow/kanawha_ldc/report.tcl
 CTS_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) flow/kanawha_ldc/cts.tcl flow/kanawha_ldc/scan_reorder.tcl,$(PLACE_HASH))
 GLOBAL_ROUTE_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) flow/kanawha_ldc/global_route.tcl,$(CTS_HASH))
-ROUTE_HASH := $(call stage_hash,$(FLOW_COMMON) flow/kanawha_ldc/route.tcl,$(GLOBAL_ROUTE_HASH))
+ROUTE_HASH := $(call stage_hash,$(FLOW_COMMON) flow/common/fill.tcl flow/kanawha_ldc/route.tcl,$(GLOBAL_ROUTE_HASH))
 GDS_FILES := flow/common/stream_gds.py flow/common/gds_image.py scripts/layer_census.py
-ECO_FILES := flow/kanawha_ldc/extract.tcl flow/kanawha_ldc/eco_round.tcl
+ECO_FILES := flow/kanawha_ldc/extract.tcl flow/kanawha_ldc/eco_round.tcl flow/common/fill.tcl
 POST_ROUTE_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) $(ECO_FILES) flow/common/eco_route.tcl flow/kanawha_ldc/post_route.tcl,$(ROUTE_HASH))
 ECO_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) $(ECO_FILES) flow/common/eco_route.tcl flow/kanawha_ldc/eco.tcl,$(POST_ROUTE_HASH))
-FINISH_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) $(REPORT_FILES) $(GDS_FILES) flow/kanawha_ldc/finish.tcl,$(ECO_HASH))
+FINISH_HASH := $(call stage_hash,$(FLOW_COMMON) $(SDC_FILES) $(REPORT_FILES) $(GDS_FILES) flow/common/fill.tcl flow/kanawha_ldc/finish.tcl,$(ECO_HASH))
 
 PLATFORM_STAMP := $(PLATFORM_BUILD)/stack.$(PLATFORM_HASH)
 SYNTH_STAMP := $(FLOW_BUILD)/synth.$(SYNTH_HASH)

@@ -780,3 +780,23 @@ Tolerances and limits
   value fails it.
 * The gate-level runs, the four-state reset simulation and the scan shift
   simulation are separate checks.
+* The bench counts a core edge that falls in the same simulation time step
+  as a reset port's fall as the first edge of that reset, and it judges
+  ``stats_ready`` at a clk_pix edge in the step of a core reset's fall before
+  the synchronizer's asynchronous set has lowered it. The design, like
+  silicon, samples the reset as released at such an edge (rule M1 of the
+  specification). ``make reset-phase`` runs the five reset runs at 82 core
+  periods, 0.970 to 1.050 ns and 1.082 to 1.162 ns in 2 ps steps, and fails
+  on any BENCH FAIL. At the design's RTL it fails 10 of 410 runs, at 0.978,
+  0.992, 1.000, 1.002, 1.016, 1.026, 1.096, 1.110, 1.112 and 1.142 ns, each
+  with the reset's fall on the checked clock edge; the run record
+  ``runs/reset_phase_01.rst`` gives the waves and the order. The target stays
+  failing as a listed miss of the locked bench. It is not in ``make test``;
+  ``make test-reset-phase`` is, and shows the probe failing on a stand-in
+  bench. Every run from 1.004 to 1.014 ns and from 1.114 to 1.140 ns passes,
+  which holds both parts' periods.
+* The 891 MHz part: ``make part-891`` runs the bench's twelve runs with the
+  clock-gate check at 1.122 ns on the RTL and on the final netlist (both in
+  the own checks of ``make signoff``) and times the hand-off's flat netlist at
+  1.122 ns at SS and FF. ``make test-part-891-timing`` shows the timing run
+  failing at 0.800 ns.

@@ -59,6 +59,44 @@ def run_name(plusargs):
     return re.sub(r"[^A-Za-z0-9=,_.]+", "", plusargs.replace(" ", ",").replace("+", ""))
 
 
+def read_design(design_name, work, fail):
+    """Make the work folder and read the design file: its content, RTL and bench sources"""
+    os.makedirs(work, exist_ok=True)
+    design_path = os.path.join(ROOT, design_name)
+    if not os.path.isfile(design_path):
+        fail(f"{design_path} not found")
+    with open(design_path) as design_file:
+        design = json.load(design_file)
+    sources = [os.path.join(ROOT, path) for path in design["files"]]
+    bench = [os.path.join(ROOT, path) for path in design["bench"]["files"]]
+    return design, sources, bench
+
+
+def verilator_options(jobs):
+    """Options of every own bench build: the kit models' warnings off, four-state starts as unique values"""
+    return ["--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
+            "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique",
+            "-O1", "--threads", "1", "-j", str(jobs), "--output-groups", str(max(2, jobs)),
+            "--output-split-cfuncs", "1000", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1"]
+
+
+def verilator_build(command, work, obj, fail):
+    """Run a Verilator build into obj; returns the bench binary and the build log, or fails"""
+    build_log = os.path.join(work, "build.log")
+    try:
+        result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                timeout=BUILD_LIMIT)
+    except subprocess.TimeoutExpired:
+        fail(f"the build ran past {BUILD_LIMIT} s")
+    with open(build_log, "w") as log:
+        log.write(" ".join(command) + "\n" + result.stdout)
+    binary = os.path.join(obj, "bench")
+    if result.returncode != 0 or not os.path.isfile(binary):
+        print(result.stdout[-3000:], end="")
+        fail(f"Verilator failed (see {build_log})")
+    return binary, build_log
+
+
 def kit_cell_models(work, sources, netlist):
     """Models of the kit cells that the RTL or the netlist instantiates, as the
     scan-shift simulation writes them: each cell's function from the kit's
@@ -169,14 +207,7 @@ def main():
     if shutil.which("verilator") is None:
         fail("verilator is not installed")
     work = os.path.abspath(arguments.work)
-    os.makedirs(work, exist_ok=True)
-    design_path = os.path.join(ROOT, arguments.design)
-    if not os.path.isfile(design_path):
-        fail(f"{design_path} not found")
-    with open(design_path) as design_file:
-        design = json.load(design_file)
-    sources = [os.path.join(ROOT, path) for path in design["files"]]
-    bench = [os.path.join(ROOT, path) for path in design["bench"]["files"]]
+    design, sources, bench = read_design(arguments.design, work, fail)
     runs = arguments.run or design["bench"]["plusargs"]
     period = arguments.period or design["clocks"][0]["period_ns"]
     for path in sources + bench + [MONITOR, MACRO_MODELS]:
@@ -201,24 +232,9 @@ def main():
     others = [path for path in bench if path not in packages]
     files = packages + [MACRO_MODELS] + models + sources + others + [MONITOR, probes]
     obj = os.path.join(work, "obj")
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=",
-               "--x-initial", "unique", "--x-assign", "unique", "-O1", "--threads", "1", "-j", str(arguments.jobs),
-               "--output-groups", str(max(2, arguments.jobs)), "--output-split-cfuncs", "1000",
-               "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1",
+    command = ["verilator", "--binary", "--timescale", "1ns/1ps"] + verilator_options(arguments.jobs) + [
                "--top-module", design["bench"]["top"], "--Mdir", obj, "-o", "bench"] + files
-    build_log = os.path.join(work, "build.log")
-    try:
-        result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                timeout=BUILD_LIMIT)
-    except subprocess.TimeoutExpired:
-        fail(f"the build ran past {BUILD_LIMIT} s")
-    with open(build_log, "w") as log:
-        log.write(" ".join(command) + "\n" + result.stdout)
-    binary = os.path.join(obj, "bench")
-    if result.returncode != 0 or not os.path.isfile(binary):
-        print(result.stdout[-3000:], end="")
-        fail(f"Verilator failed (see {build_log})")
+    binary, build_log = verilator_build(command, work, obj, fail)
     say(f"built (see {build_log})")
 
     # Run

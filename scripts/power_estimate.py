@@ -13,13 +13,14 @@ import threading
 import time
 import tomllib
 
+from clock_gate_sim import verilator_build, verilator_options
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 ESTIMATE_TCL = os.path.join(ROOT, "scripts", "power_estimate.tcl")
 MACRO_MODELS = os.path.join(ROOT, "tb", "ldc_macro_models.sv")
 LIMITS = os.path.join(ROOT, "signoff", "kanawha_ldc.limits.toml")
 KIT_CELLS = {"ICGx1_ASAP7_75t_R", "DFFASRHQNx1_ASAP7_75t_R"}
 DUT_SCOPE = ["kanawha_ldc_tb", "dut"]
-BUILD_LIMIT = 1800
 RUN_LIMIT = 1200
 ESTIMATE_LIMIT = 1800
 
@@ -142,27 +143,12 @@ def build_bench(work, design, jobs):
     others = [path for path in bench if path not in packages]
     files = packages + [MACRO_MODELS] + models + sources + others
     obj = os.path.join(work, "obj")
-    command = ["verilator", "--cc", "--exe", "--build", "--timing", "--trace-saif", "--trace-max-array", "1024",
-               "--trace-max-width", "4096", "--timescale", design["bench"].get("timescale", "1ns/1ps"),
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
-               "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique",
-               "-O1", "--threads", "1", "-j", str(jobs), "--output-groups", str(max(2, jobs)),
-               "--output-split-cfuncs", "1000", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1",
-               "--prefix", "Vbench", "--top-module", design["bench"]["top"], "--Mdir", obj, "-o", "bench",
-               main] + files
-    build_log = os.path.join(work, "build.log")
+    command = ["verilator", "--cc", "--exe", "--build", "--trace-saif", "--trace-max-array", "1024",
+               "--trace-max-width", "4096", "--timescale", design["bench"].get("timescale", "1ns/1ps")] + \
+        verilator_options(jobs) + ["--prefix", "Vbench", "--top-module", design["bench"]["top"], "--Mdir", obj,
+                                   "-o", "bench", main] + files
     began = time.time()
-    try:
-        result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                timeout=BUILD_LIMIT)
-    except subprocess.TimeoutExpired:
-        fail(f"the build ran past {BUILD_LIMIT} s")
-    with open(build_log, "w") as log:
-        log.write(" ".join(command) + "\n" + result.stdout)
-    binary = os.path.join(obj, "bench")
-    if result.returncode != 0 or not os.path.isfile(binary):
-        print(result.stdout[-3000:], end="")
-        fail(f"Verilator failed (see {build_log})")
+    binary, build_log = verilator_build(command, work, obj, fail)
     say(f"built the bench in {time.time() - began:.0f} s (see {build_log})")
     return binary
 

@@ -3,7 +3,6 @@
 
 import argparse
 import concurrent.futures
-import json
 import os
 import re
 import shutil
@@ -12,9 +11,9 @@ import sys
 import time
 
 import clock_gate_sim
-from clock_gate_sim import ROOT, MACRO_MODELS, kit_cell_models, patched_sources, run_name, run_one
+from clock_gate_sim import (ROOT, MACRO_MODELS, kit_cell_models, patched_sources, read_design, run_name, run_one,
+                            verilator_build, verilator_options)
 
-BUILD_LIMIT = 1800
 RESET_RUN = re.compile(r"\+test=reset_")
 
 # Bound into the bench top when --trace is given. It ends the run at the
@@ -98,26 +97,11 @@ def build(work, bench_files, bench_top, sources, trace, jobs):
         options = ["--trace", "--trace-structs"]
     files = packages + [MACRO_MODELS] + models + sources + others + extra
     obj = os.path.join(work, "obj")
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=",
-               "--x-initial", "unique", "--x-assign", "unique", "-O1", "--threads", "1", "-j", str(jobs),
-               "--output-groups", str(max(2, jobs)), "--output-split-cfuncs", "1000",
-               "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1"] + options + [
+    command = ["verilator", "--binary", "--timescale", "1ns/1ps"] + verilator_options(jobs) + options + [
                "--top-module", bench_top, "--Mdir", obj, "-o", "bench"] + files
-    build_log = os.path.join(work, "build.log")
     say(f"building the bench{' with a trace' if trace else ''} in {obj}")
     began = time.time()
-    try:
-        result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                timeout=BUILD_LIMIT)
-    except subprocess.TimeoutExpired:
-        fail(f"the build ran past {BUILD_LIMIT} s")
-    with open(build_log, "w") as log:
-        log.write(" ".join(command) + "\n" + result.stdout)
-    binary = os.path.join(obj, "bench")
-    if result.returncode != 0 or not os.path.isfile(binary):
-        print(result.stdout[-3000:], end="")
-        fail(f"Verilator failed (see {build_log})")
+    binary, build_log = verilator_build(command, work, obj, fail)
     say(f"built in {time.time() - began:.0f} s (see {build_log})")
     return binary
 
@@ -159,14 +143,7 @@ def main():
 
     # Read the design and pick its reset runs
     work = os.path.abspath(arguments.work)
-    os.makedirs(work, exist_ok=True)
-    design_path = os.path.join(ROOT, arguments.design)
-    if not os.path.isfile(design_path):
-        fail(f"{design_path} not found")
-    with open(design_path) as design_file:
-        design = json.load(design_file)
-    sources = [os.path.join(ROOT, path) for path in design["files"]]
-    bench_files = [os.path.join(ROOT, path) for path in design["bench"]["files"]]
+    design, sources, bench_files = read_design(arguments.design, work, fail)
     runs = arguments.run or [plusargs for plusargs in design["bench"]["plusargs"] if RESET_RUN.search(plusargs)]
     if not runs:
         fail(f"{arguments.design} lists no reset run")

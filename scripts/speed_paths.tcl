@@ -67,6 +67,9 @@ proc path_class {group start_pin end_pin} {
     return macro_read
   }
   if {[regexp {^u_spread_array\.} $end_name]} {
+    if {[regexp {\.u_lane\.sum\[} $end_name]} {
+      return lane_accumulator
+    }
     return lane
   }
   regexp {^(u_[A-Za-z0-9_]+)} $end_name -> unit

@@ -1,5 +1,6 @@
-# Kanawha-LDC ECO round: repair on extracted wires and route only what changed.
-# Sourced by post_route.tcl, after its full reroute and in the same session, and by eco.tcl.
+# Kanawha-LDC ECO round: repair on extracted wires and route only what changed
+# Sourced by post_route.tcl and eco.tcl.
+source [file join [file dirname [info script]] .. common fill.tcl]
 
 # Extract the routed wires in a session of their own and read them for each corner.
 # extract_parasitics rewrites the routed wires in memory: after it, the detailed router found 35,197 violations
@@ -162,4 +163,70 @@ proc eco_round {stage block out_dir {route_command detailed_route} {setup_margin
   }
   puts "$stage: incremental route left a pin without access"
   return -1
+}
+
+# Repair a routed layout on its extracted wires and route only what changed, as the post-route and ECO stages do.
+# The stage has read the layout, its parasitics and the constraints. The result is written to target, or
+# the source is passed on unchanged when nothing needs repair. Returns the router's marker count, or -2 when unchanged.
+proc repair_routed_layout {stage block out_dir source target} {
+  set start_time [clock seconds]
+  set violations [report_violations $stage before]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical_before.rpt
+
+  # Keep setup margin for sign-off.
+  # Sign-off read route_05's setup slack 5 ps under the ECO stage's extracted figure, and the project's goal is 20 ps,
+  # so a setup slack under 30 ps counts as a miss here, and the repair works to a 40 ps margin.
+  set setup_target 30.0
+  set setup_margin 40.0
+  set setup_slack [sta::time_sta_ui [sta::worst_slack_scene ss max]]
+  if {$setup_slack < $setup_target} {
+    puts [format "%s: setup %.1f ps at ss is under the stage's %.0f ps target, so the repair works to a %.0f ps margin" \
+            $stage $setup_slack $setup_target $setup_margin]
+    incr violations
+  }
+
+  # Pass the layout on when there is nothing to repair
+  if {$violations == 0} {
+    puts "$stage: nothing to repair, so [file tail $source] is kept unchanged"
+    puts "$stage: nothing rerouted, so no signal wire was measured against the clock rule's spacing"
+    file copy -force $source $target
+    return -2
+  }
+
+  # Take the fill out to make room, and route the changes with the clock nets' rules taken off
+  remove_fillers
+  set drc_count [eco_round $stage $block $out_dir [list eco_detailed_route $stage $out_dir] $setup_margin]
+
+  # Carry a route that left markers on to fill, GDS and sign-off, which judge them.
+  # The layout before the repair is never passed on in its place, since that would drop the repair without a trace.
+  set name [file tail $target]
+  if {$drc_count > 0} {
+    puts "$stage: WARNING: the incremental route left $drc_count markers ($out_dir/drc_eco.rpt)"
+    puts "$stage: WARNING: $name is this stage's own layout with those markers, for the finish stage and sign-off to judge"
+  } elseif {$drc_count < 0} {
+    puts "$stage: WARNING: the incremental route left a pin without access, so nets stay unrouted"
+  }
+  check_antennas -report_file $out_dir/antenna.rpt
+  fill_gaps
+  write_db $target
+
+  # Stop on an unrouted net
+  if {![design_is_routed -verbose]} {
+    error "$stage: the design has unrouted nets"
+  }
+
+  # Time the new wires
+  extract_corners $target $out_dir/after.spef
+  report_violations $stage after
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical_after.rpt
+  puts "$stage: $drc_count routing violations, [expr {([clock seconds] - $start_time) / 60}] minutes"
+  if {$drc_count > 0} {
+    puts "$stage: WARNING: $name carries $drc_count router markers on to the finish stage and sign-off"
+  }
+
+  # Stop on a spacing count that could not be measured
+  if {$eco_route::spacing_count < 0} {
+    error "$stage: the spacing of the rerouted signal wires to the clock wires could not be measured"
+  }
+  return $drc_count
 }

@@ -1,6 +1,7 @@
 # Kanawha-LDC finishing
 source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/common/open.tcl
+source $root/flow/common/fill.tcl
 set_thread_count $threads
 set out_dir $build_dir/final
 file mkdir $out_dir
@@ -8,16 +9,8 @@ file mkdir $out_dir
 read_physical
 read_db $build_dir/eco.odb
 
-# Fill every gap that repair left, decap cells first, in the flavour of the neighbours
-set fill_cells {}
-foreach tag $vt_tags {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$tag
-  }
-}
-filler_placement -prefix FILL_ $fill_cells
-global_connect
-check_placement -verbose
+# Fill every gap that repair left
+fill_gaps
 
 # Stop on an unrouted net
 if {![design_is_routed -verbose]} {

@@ -1,6 +1,7 @@
 # Kanawha-LDC detailed routing
 source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/common/open.tcl
+source $root/flow/common/fill.tcl
 set_thread_count $threads
 set out_dir $build_dir/route
 file mkdir $out_dir
@@ -12,15 +13,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 
 # Fill every gap with decap cells, and with filler cells where no decap fits, before the wires are drawn around them.
 # A gap takes the threshold flavour of its neighbours, so every flavour is offered.
-set fill_cells {}
-foreach tag $vt_tags {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$tag
-  }
-}
-filler_placement -prefix FILL_ $fill_cells
-global_connect
-check_placement -verbose
+fill_gaps
 
 # Route in detail on M2 to M7
 detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log -drc_report_iter_step 5 -verbose 1
