@@ -14,9 +14,11 @@ source $derived_dir/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Estimate wires as the stage does: placement, or a global route
+# Read extracted wires, or estimate them as the stage does: placement, or a global route
 set_wire_rc -clock -layer M5
-if {$stage eq "global_route"} {
+if {[info exists ::env(SPEED_SPEF)]} {
+  read_spef $::env(SPEED_SPEF)
+} elseif {$stage eq "global_route"} {
   # Route globally again with the stage's layers, since stored guides give the estimator other wires
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
   foreach {layer adjustment} {M2 0.45 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15} {

@@ -29,5 +29,10 @@ read_constraints $sdc_func
 # Free the scan enable, so that shift paths keep their hold repair
 unset_case_analysis [get_ports scan_en]
 
+# Count the markers that the post-route stage's route left.
+# That stage carries them on rather than stopping: on Release 2.0's layout it left 262, and this stage's route cleared them.
+set post_route_markers [count_markers $build_dir/post_route/drc_eco.rpt]
+puts "eco: the post-route layout carries $post_route_markers router markers"
+
 # Repair to the setup target and route the changes
-repair_routed_layout eco $block $out_dir $build_dir/post_route.odb $build_dir/eco.odb
+repair_routed_layout eco $block $out_dir $build_dir/post_route.odb $build_dir/eco.odb $post_route_markers

@@ -165,13 +165,31 @@ proc eco_round {stage block out_dir {route_command detailed_route} {setup_margin
   return -1
 }
 
+# Count the markers in a detailed router's report, none when the stage before wrote no report
+proc count_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
 # Repair a routed layout on its extracted wires and route only what changed, as the post-route and ECO stages do.
-# The stage has read the layout, its parasitics and the constraints. The result is written to target, or
-# the source is passed on unchanged when nothing needs repair. Returns the router's marker count, or -2 when unchanged.
-proc repair_routed_layout {stage block out_dir source target} {
+# The stage has read the layout, its parasitics and the constraints, and gives the markers that the layout carries.
+# The result is written to target, or the source is passed on unchanged when nothing needs repair and no marker
+# is left. Returns the router's marker count, or -2 when unchanged.
+proc repair_routed_layout {stage block out_dir source target {markers 0}} {
   set start_time [clock seconds]
   set violations [report_violations $stage before]
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical_before.rpt
+
+  # Route a layout that carries markers again, even with nothing to repair
+  if {$markers > 0} {
+    puts "$stage: [file tail $source] carries $markers router markers, so the stage routes it again"
+    incr violations
+  }
 
   # Keep setup margin for sign-off.
   # Sign-off read route_05's setup slack 5 ps under the ECO stage's extracted figure, and the project's goal is 20 ps,

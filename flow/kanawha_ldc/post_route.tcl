@@ -29,4 +29,6 @@ unset_case_analysis [get_ports scan_en]
 # Release 1.3 routed every signal wire again here and lost up to 140 ps of setup: the new global route
 # took long detours on nets that the first route had kept short (runs/speed_02.rst). The clock nets'
 # rules are taken off for the route and put back with their first wires, as in the ECO stage.
-repair_routed_layout post_route $block $out_dir $build_dir/route.odb $build_dir/post_route.odb
+file delete -force $out_dir/drc_eco.rpt
+repair_routed_layout post_route $block $out_dir $build_dir/route.odb $build_dir/post_route.odb \
+  [count_markers $build_dir/route/drc.rpt]
