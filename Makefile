@@ -48,6 +48,7 @@ early: flow-ci
 -include scan.mk
 -include reset_phase.mk
 -include part.mk
+-include speed.mk
 
 # Full sign-off: layout from a clean checkout, the sign-off command, then the own checks
 signoff: signoff-layout power-sources

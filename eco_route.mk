@@ -5,9 +5,11 @@ ECO_ROUTE_THREADS := 4
 ECO_ROUTE_OPENROAD := openroad -no_init -no_splash -exit
 FLOW_BUILD ?= build/flow/kanawha_ldc
 ECO_ROUTE_START := $(FLOW_BUILD)/post_route.odb
+# A layout with nothing left to repair: the ECO stage's own result
+ECO_ROUTE_CLEAN := $(FLOW_BUILD)/eco.odb
 
-# Copy the post-route layout into a fresh test folder
-eco_route_start = rm -rf $(ECO_ROUTE_BUILD)/$(1); mkdir -p $(ECO_ROUTE_BUILD)/$(1); cp $(ECO_ROUTE_START) $(ECO_ROUTE_BUILD)/$(1)/post_route.odb
+# Copy the post-route layout, or another given one, into a fresh test folder
+eco_route_start = rm -rf $(ECO_ROUTE_BUILD)/$(1); mkdir -p $(ECO_ROUTE_BUILD)/$(1); cp $(or $(2),$(ECO_ROUTE_START)) $(ECO_ROUTE_BUILD)/$(1)/post_route.odb
 
 # Run an OpenROAD script on a test folder into a log: folder, script, log
 eco_route_run = FLOW_BUILD_DIR=$(ECO_ROUTE_BUILD)/$(1) FLOW_THREADS=$(ECO_ROUTE_THREADS) $(ECO_ROUTE_OPENROAD) $(2) > $(ECO_ROUTE_BUILD)/$(1)/$(3) 2>&1
@@ -19,11 +21,11 @@ eco_route_slow_path = EXTRACT_ODB=$(ECO_ROUTE_BUILD)/$(1)/post_route.odb EXTRACT
   $(call eco_route_run,$(1),tests/cases/eco_route_slow_path.tcl,edit.log) || (tail -20 $(ECO_ROUTE_BUILD)/$(1)/edit.log; exit 1)
 
 .PHONY: test-eco-route test-eco-route-bad test-eco-route-unrouted test-eco-route-clean test-eco-route-buffers test-eco-route-stage \
-  test-eco-route-markers
+  test-eco-route-markers test-eco-route-carried-markers
 
 # Every ECO route test, three detailed routes among them (about an hour on four threads)
 test-eco-route: test-eco-route-bad test-eco-route-unrouted test-eco-route-clean test-eco-route-buffers test-eco-route-stage \
-  test-eco-route-markers
+  test-eco-route-markers test-eco-route-carried-markers
 
 # The clock checks must count a wire at the default spacing to a clock wire, name a clock wire that changed,
 # and report a layout without rules as not measured
@@ -44,9 +46,10 @@ test-eco-route-unrouted: $(ECO_ROUTE_START)
 	test ! -e $(ECO_ROUTE_BUILD)/unrouted/eco.odb
 	@echo "test-eco-route-unrouted: the ECO stage stopped on the unrouted net as expected"
 
-# With nothing to repair, the ECO stage must pass the post-route layout on unchanged
-test-eco-route-clean: $(ECO_ROUTE_START)
-	$(call eco_route_start,clean)
+# With nothing to repair, the ECO stage must pass the post-route layout on unchanged.
+# The ECO stage's own result stands in for a post-route layout that meets the stage's setup target.
+test-eco-route-clean: $(ECO_ROUTE_CLEAN)
+	$(call eco_route_start,clean,$(ECO_ROUTE_CLEAN))
 	$(call eco_route_run,clean,flow/kanawha_ldc/eco.tcl,eco.log) || (tail -20 $(ECO_ROUTE_BUILD)/clean/eco.log; exit 1)
 	grep '^eco:' $(ECO_ROUTE_BUILD)/clean/eco.log
 	cmp $(ECO_ROUTE_BUILD)/clean/post_route.odb $(ECO_ROUTE_BUILD)/clean/eco.odb
@@ -88,3 +91,16 @@ test-eco-route-markers: $(ECO_ROUTE_START)
 	test -s $(ECO_ROUTE_BUILD)/markers/eco.odb
 	! cmp -s $(ECO_ROUTE_BUILD)/markers/edited.odb $(ECO_ROUTE_BUILD)/markers/eco.odb
 	@echo "test-eco-route-markers: the ECO stage wrote its own layout with the route's markers, filled, as expected"
+
+# With nothing to repair but a marker left by the post-route route, the ECO stage must route the layout again
+test-eco-route-carried-markers: $(ECO_ROUTE_CLEAN)
+	$(call eco_route_start,carried,$(ECO_ROUTE_CLEAN))
+	mkdir -p $(ECO_ROUTE_BUILD)/carried/post_route
+	cp tests/cases/eco_route_carried_markers.rpt $(ECO_ROUTE_BUILD)/carried/post_route/drc_eco.rpt
+	$(call eco_route_run,carried,flow/kanawha_ldc/eco.tcl,eco.log) || (grep -E '^eco|^\[ERROR' $(ECO_ROUTE_BUILD)/carried/eco.log; tail -20 $(ECO_ROUTE_BUILD)/carried/eco.log; exit 1)
+	grep -E '^eco:|DRT-0199' $(ECO_ROUTE_BUILD)/carried/eco.log
+	grep -q '^eco: the post-route layout carries 2 router markers' $(ECO_ROUTE_BUILD)/carried/eco.log
+	grep -q '^eco: post_route.odb carries 2 router markers, so the stage routes it again' $(ECO_ROUTE_BUILD)/carried/eco.log
+	grep -q '^eco: detailed route left 0 markers' $(ECO_ROUTE_BUILD)/carried/eco.log
+	! grep -q '^eco: nothing to repair' $(ECO_ROUTE_BUILD)/carried/eco.log
+	@echo "test-eco-route-carried-markers: the ECO stage routed the layout again for the carried markers, as expected"

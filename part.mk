@@ -23,9 +23,13 @@ part-891-rtl:
 part-891-netlist: $(FINISH_STAMP)
 	$(part_891_netlist_command)
 
-# Setup and hold of the hand-off's flat netlist and parasitics at SS and FF, one corner a session
-part-891-timing: handoff
+# Setup and hold of the hand-off's flat netlist and parasitics at SS and FF, one corner a session.
+# It reads the views that make handoff built, and fails when they are missing.
+part-891-timing:
 	mkdir -p $(PART_BUILD)
+	for view in v spef func.sdc; do \
+	  test -s $(HANDOFF_DIR)/kanawha_ldc.$$view || { echo "part-891: no $(HANDOFF_DIR)/kanawha_ldc.$$view; run make handoff first"; exit 1; }; \
+	done
 	for corner in SS FF; do \
 	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CHECK=period HANDOFF_CORNER=$$corner HANDOFF_PERIOD_PS=$(PART_PERIOD_PS) \
 	    sta -no_init -no_splash -exit flow/kanawha_ldc/handoff_check_sta.tcl > $(PART_BUILD)/timing_$$corner.log 2>&1 \
@@ -38,6 +42,6 @@ part-891-timing: handoff
 
 # The timing run must fail on the built hand-off at a period that it cannot meet
 test-part-891-timing:
-	! $(MAKE) --no-print-directory part-891-timing -o handoff PART_PERIOD_NS=0.800 PART_BUILD=$(PART_BUILD)/test > $(PART_BUILD)/test.log 2>&1
+	! $(MAKE) --no-print-directory part-891-timing PART_PERIOD_NS=0.800 PART_BUILD=$(PART_BUILD)/test > $(PART_BUILD)/test.log 2>&1
 	grep -E 'part-891: negative or missing slack at SS and 0.800 ns' $(PART_BUILD)/test.log
 	@echo "test-part-891-timing: the timing run failed at 0.800 ns, as expected"
