@@ -10,11 +10,14 @@ points on a 30 um pitch. These notes tell you what you need to place, power,
 time and test the block in the chip. The behaviour at the ports is specified
 in ``doc/interface.rst``.
 
-The figures here come from Release 1.3's release run (signoff_08,
-``runs/release_1.3.rst``) unless a row names another run. Release 1.3 is a
-new layout of the same design as Release 1.2, built from commit 03351f5 in a
-clean clone; its pins, pin order and outline are Release 1.2's, which the
-hand-off's pin compare checks against a table of Release 1.2's LEF.
+The figures here come from Release 2.0's release run (signoff_09,
+``runs/release_2.0.rst``) unless a row names another run. Release 2.0 is the
+990 MHz speed grade: the design of Release 1.3, built again from commit
+06a3c8a in a clean clone with clk_core at 1.010 ns, and it serves the 891 MHz
+part at 1.122 ns from the same views ("Clocks"). Its pins, pin order and
+outline are Release 1.2's, which the hand-off's pin compare checks against a
+table of Release 1.2's LEF. Release 1.3 (commit 03351f5) was a new layout of
+Release 1.2's design with memory clock gates, signed off at 891 MHz.
 
 Release 1.2 was the route_05 layout after ECO 1 (revision 0x02, "Errata"
 below). ECO 1 added 33 cells in the room of the fill and rerouted 77 nets. The pins, pin
@@ -135,9 +138,9 @@ constraints bound each direction to one core period (1.010 ns) with no hold
 check. You need no constraint between the clocks at the chip level beyond
 declaring them asynchronous.
 
-The clocks are propagated. In Release 1.3 the clk_core registers arrive
-334.6 to 398.1 ps after the clk_core pin at SS, with a mean of 359.4 ps at SS,
-270.5 ps at TT and 220.8 ps at FF (the flow's final reports). The twelve
+The clocks are propagated. In Release 2.0 the clk_core registers arrive
+362.5 to 417.3 ps after the clk_core pin at SS, with a mean of 379.9 ps at SS,
+285.1 ps at TT and 232.5 ps at FF (the flow's final reports). The twelve
 gated memories take their clock from an ICGx8DC beside a register leaf, as
 the other memories do from a buffer. The Liberty models of
 the hand-off carry each tree's latency on the clock pin.
@@ -226,7 +229,7 @@ flow writes it to ``build/flow/kanawha_ldc/scan_chains.txt``.
 
    * - Chains
      - Clock
-     - Flip-flops a chain (Release 1.3)
+     - Flip-flops a chain (Release 2.0)
      - Input
      - Output
    * - 0 and 1
@@ -245,11 +248,11 @@ flow writes it to ``build/flow/kanawha_ldc/scan_chains.txt``.
      - scan_in[15]
      - scan_out[15]
 
-The Release 1.3 layout holds 7,107 scan flip-flops, twelve more than
-route_05's (the memory gates' enable registers), with its chains reordered
-along the clock leaves (``runs/scan_hold_01.rst``). ``make scan-shift``
-shifts a pattern through each of the 16 chains and counts every clock gate's
-pulses while ``scan_en`` is high (``runs/release_1.3.rst``).
+The Release 2.0 layout holds 7,107 scan flip-flops, as Release 1.3's, twelve
+more than route_05's (the memory gates' enable registers), with its chains
+reordered along the clock leaves (``runs/scan_hold_01.rst``). ``make
+scan-shift`` shifts a pattern through each of the 16 chains and counts every
+clock gate's pulses while ``scan_en`` is high (``runs/release_2.0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -310,9 +313,10 @@ VDD and 54 VSS feed points, and its straps take 12.27% of the M6 tracks and
 
 Each 256x128 macro is budgeted at 3.5 mW and the 256x64 at 2.5 mW, 44.5 mW in
 all. These figures are estimates on abstract models. The whole block draws
-70.94 mW on the bench workload's solve window at TT in Release 1.3
-(50.84 mW of it in the macros, 44.5 mW of that the fixed figure), against
-97.56 mW for Release 1.2; the specification's budget is 92.0 mW. It is an
+73.58 mW on the bench workload's solve window at TT at 990 MHz in Release 2.0
+(51.36 mW of it in the macros, 44.5 mW of that the fixed figure), against
+70.94 mW at 891 MHz for Release 1.3 and 97.56 mW for Release 1.2; the
+specification's budget is 92.0 mW, at 990 MHz. It is an
 estimate too, because the macros' power rests on their typical view. The
 gain is in the macros' clock pins, which the twelve memory gates stop
 between accesses; the kit's abstract Liberty charges them at every edge, and
@@ -322,8 +326,8 @@ may be smaller. The trial layout route_07 drew 70.849 mW
 static drop on each rail of the block, measured from the feed points. Your
 chip-level drop adds to it, so you must budget the two together.
 
-In signoff_08 (Release 1.3) the worst static drop is 1.86% (13.0 mV) on VDD,
-at the weight table, and 1.50% (10.5 mV) on VSS, at a clock leaf buffer above
+In signoff_09 (Release 2.0) the worst static drop is 1.96% (13.7 mV) on VDD,
+at the weight table, and 1.64% (11.5 mV) on VSS, at a clock leaf buffer above
 the codes macros (``runs/ir_01.rst`` for the grid's trials).
 
 While the block is idle (``BUSY`` low, no table command, no statistics beat
@@ -451,27 +455,37 @@ so you must apply the chip's own. Time them with propagated clocks, because
 the clock pins carry the tree latency. Every arc through a macro is an
 estimate.
 
-On the Release 1.3 views, ``make handoff`` took 8 minutes on two threads. The
+On the Release 2.0 views, ``make handoff`` took 6 minutes on two threads. The
 LEF read back with 288 of 288 ports on an outer edge of the L, and its 290
 pins equal those of Release 1.2's table. The netlist, SPEF and function
-constraints timed with +25.4 ps of setup slack and +26.1 ps of hold slack at
-SS, and the shift constraints with +587.7 ps and +38.7 ps. Each Liberty model
-is written in a session of its own. The SS model matched the flat layout
-without derates to 0.00 ps on the setup time of ``stats_data[21]`` (59.13 ps
-rise, 69.94 ps fall), and it lies 10.37 and 11.18 ps below the flat figure
-with 5% derates, which you must add. The census found no shape on M8, M9, V7,
-V8 or V9 (``runs/release_1.3.rst``).
+constraints timed with +40.4 ps of setup slack and +20.4 ps of hold slack at
+SS at 1.010 ns, and the shift constraints with +493.8 ps and +28.2 ps. Each
+Liberty model is written in a session of its own. The SS model matched the
+flat layout without derates to 0.00 ps on the setup time of
+``stats_data[41]`` (59.93 ps rise, 66.96 ps fall), and it lies 10.64 and
+11.26 ps below the flat figure with 5% derates, which you must add. The
+census found no shape on M8, M9, V7, V8 or V9 (``runs/release_2.0.rst``).
+
+The views carry clk_core at 1.010 ns. For the 891 MHz part, time them with
+clk_core at 1.122 ns and the one-period bounds of the crossings and resets at
+1.122 ns; ``make part-891-timing`` does so on the flat netlist and SPEF and
+read +152.4 ps setup and +20.4 ps hold at SS, and +290.5 ps and +10.0 ps at
+FF.
 
 Errata
 ------
 
 Read ``ID[7:0]`` to tell the design revisions apart (``doc/interface.rst``,
-"Register map"). Releases 1.2 and 1.3 both read 0x02: they differ in layout
-and power, not in function. Tell their views apart by the twelve memory clock
-gates, which only Release 1.3 has: its netlists hold the cells
-``u_gains_bank0.u_clock_gate.u_cell`` and so on, Release 1.2's do not. The
-release records list the SHA-256 of each view (``runs/release_1.2.rst``,
-``runs/release_1.3.rst``).
+"Register map"). Releases 1.2, 1.3 and 2.0 all read 0x02: they differ in
+layout, speed and power, not in function. Tell Release 1.2's views from the
+later ones by the twelve memory clock gates, which only Releases 1.3 and 2.0
+have (cells ``u_gains_bank0.u_clock_gate.u_cell`` and so on), and Release
+2.0's from 1.3's by the clk_core period of the standalone constraints (1010
+against 1122 ps). The release records list the SHA-256 of each view
+(``runs/release_1.2.rst``, ``runs/release_1.3.rst``,
+``runs/release_2.0.rst``). The reset cases that the bench fails at some core
+periods (``runs/reset_phase_01.rst``) are orderings inside the bench's time
+steps, not errata.
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +513,7 @@ release records list the SHA-256 of each view (``runs/release_1.2.rst``,
 Open items
 ----------
 
-None. ``signoff/pending`` is absent, and Release 1.3's sign-off run
-signoff_08 ends in SIGNOFF PASS. The macros are abstract views with typical-only Liberty, so the timing of paths
+None. ``signoff/pending`` is absent, and Release 2.0's sign-off run
+signoff_09 ends in SIGNOFF PASS. The macros are abstract views with typical-only Liberty, so the timing of paths
 through them, their power and the IR drop are estimates
 (``doc/signoff.rst``).

@@ -583,7 +583,8 @@ which falls as soon as ``rst_core_n`` does, so that the macro sees clock
 edges from power-up on. The
 weights macro is read in nearly every solve cycle and has no gate. The clock
 pin of a 256x128 macro takes 1.345 pJ at each edge in the kit's abstract
-model, about 2.4 mW at 891 MHz, which is why the idle banks are gated.
+model, about 2.7 mW at 990 MHz (2.4 mW at 891 MHz), which is why the idle
+banks are gated.
 
 Power behaviour
 ---------------
@@ -595,7 +596,9 @@ given once, with the edge offsets that verification uses.
 Terms:
 
 * A core edge is a rising edge of clk_core. Edge *n* of a core reset is the
-  *n*-th core edge after ``rst_core_n`` falls; edge *n* after release is the
+  *n*-th core edge after ``rst_core_n`` falls (an edge within the reset
+  synchronizer's set delay and setup time of the fall does not count, rule
+  M1); edge *n* after release is the
   *n*-th core edge after it rises. The domain's ``reset_n`` falls after edge 2
   of a reset and rises after edge 4 after release (see "Clocks and resets").
 * A solve runs from its ``frame_start`` to the moment its last prediction beat

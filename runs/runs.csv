@@ -41,3 +41,8 @@ eco_04,2026-12-27,f8dd1bf,eco,0.0477,0.000,0.0104,0,0,,,"the ECO stage with the 
 release_1.3a,2026-12-27,ff150d1,signoff,0.0254,0.000,0.0102,0,0,,55847,"release clone of e13d37e (pulled to ff150d1, power.mk only): flow in the first make signoff call (1 h 59 min) through the ECO stage (setup +5.2 to +25.4 ps at SS, 0 markers, 28 of 28 clock wires restored, 0 wires too close to clock wires); finish failed on a SPEF written twice by a parallel make handoff; the second call stopped at power-sources (name clash in power.mk); the third call (ff150d1, flow up to date) ended SIGNOFF PASS kanawha_ldc: 29 passed, power_mw 70.944, setup +25.4 ps at SS, gatesim 24 of 24, mutants 26 of 30 and 19 of 20, recorded in runs/signoff.csv; its own checks then passed; its --release run was cut off by the end of the session; superseded by release_1.3, which rebuilt the same final.odb byte for byte; hand-off built and read back (pins equal to Release 1.2's table; func SS +25.4/+26.1 ps; shift +587.7/+38.7 ps)"
 eco_markers_01,2026-12-27,4dc88e7,eco,0.0900,0.000,0.0102,0,1,,,"make test-eco-route-markers on release_1.3a's post-route database (a path slowed past setup, detailed route held to two iterations), four threads, 26 min: the ECO stage left 1 marker, warned, wrote its own filled eco.odb with it and timed it; 2 rerouted signal wires closer to a clock wire than the clock rule (8 places, 39 nets); finish and sign-off not run on it"
 release_1.3,2026-12-27,03351f5,signoff,0.0254,0.000,0.0102,0,0,7913,55847,"Release 1.3: clean clone, empty build folder, one make signoff SIGNOFF_FLAGS=--record call (2 h 31 min, flow 1 h 53 min): SIGNOFF PASS kanawha_ldc: 29 passed (signoff_08), power_mw 70.944 (budget 92.0; Release 1.2 97.564), setup +25.4/+223.9/+285.5 ps, hold +10.2 ps at FF, IR 1.86%, gatesim 24 of 24, mutants 26 of 30 and 19 of 20; own checks passed; --release SIGNOFF PASS kanawha_ldc: 30 passed (record 18 of 18), 30 min; hand-off built and read back (pins equal to Release 1.2's table); final.odb equal to release_1.3a's byte for byte"
+speed_01,2026-12-27,8d2ac11,global_route,0.0006,0.000,0.0150,0,,,,"baseline at 1.010 ns through Release 1.3's flow (make global_route FLOW_BUILD=build/speed/base, 27 min): synthesis equal to Release 1.3's netlist; setup at SS +15.1 ps at placement, -65.5/+6.0 ps before/after the tree's repair, -94.2/+0.6 ps before/after global route's; 2,870 hold buffers, none on a path within 50 ps of setup; nearest classes the gains-bank select paths across the macro row and port paths (runs/speed_01.rst)"
+reset_phase_01,2026-12-27,d8193e5,bench,,,,,,,,"make reset-phase: the bench's five reset runs at 82 core periods (0.970 to 1.050 and 1.082 to 1.162 ns, 2 ps steps), 410 runs in 4 min 46 s: 10 fail, each a reset falling in the bench's time step of the checked clock edge (7 memory enable M1, 3 stats_ready); no design fault (runs/reset_phase_01.rst)"
+speed_02,2026-12-27,06a3c8a,post_route,0.0304,0.000,0.0079,0,0,,,"the new post-route stage (repair on the first route, only changed nets routed again) on release_1.3's route.odb at 1.010 ns, three threads, 29 min: setup -39.4 to +30.4 ps at SS, hold -10.7 to +7.9 ps at FF, 203 cells changed, 191 nets routed again, 0 markers; the full reroute of Release 1.3 had lost 67 ps on the same route at 1.122 ns (runs/speed_02.rst)"
+release_2.0,2026-12-27,06a3c8a,signoff,0.0392,0.000,0.0101,0,0,7898,55598,"Release 2.0 at 1.010 ns: clean clone, empty build folder, one make signoff SIGNOFF_FLAGS=--record call (2 h 10 min, flow 1 h 33 min): SIGNOFF PASS kanawha_ldc: 29 passed (signoff_09), power_mw 73.576, setup +39.2/+127.5/+178.8 ps, hold +10.1 ps at FF, IR 1.96%, mutants 26 of 30 and 19 of 20; own checks passed, 891 MHz bench and clock-gate runs 12 of 12 on the RTL and the final netlist; --release SIGNOFF PASS kanawha_ldc: 30 passed (record 18 of 18), 25 min; hand-off read back (pins equal to Release 1.2's table); 891 MHz part at 1.122 ns: setup +152.4/+290.5 ps and hold +20.4/+10.0 ps at SS/FF"
+rerun_2.0,2026-12-27,8691503,final,0.0392,0.000,0.0101,0,0,,55598,"the flow of commit 8691503 (shared repair and fill procedures, markers rule) from release_2.0's global route on eight threads: post_route.odb, eco.odb and final.odb equal to release_2.0's byte for byte, final.gds equal shape for shape (KLayout LayoutDiff)"

@@ -5,66 +5,156 @@ takes per-zone luminance statistics of a 96 x 54 zone panel, runs eight Jacobi
 iterations of a 15 x 15 light-spread model on twelve multiply-accumulate lanes,
 and sends the LED drive codes and the predicted luminance out on two streams.
 It is one flat block, `kanawha_ldc`, in ASAP7 on a seven-metal stack (M1 to M7)
-at 891 MHz, with about 50,000 cells and 13 SRAM macros.
+at 990 MHz (891 MHz on the slower part), with about 50,000 cells and 13 SRAM
+macros.
 
-![Routed layout of the Release 1.3 run, cells coloured by unit](runs/release_1.3.png)
+![Routed layout of the Release 2.0 run, cells coloured by unit](runs/release_2.0.png)
 
-Release 1.3 is **signed off**. It is a new layout of Release 1.2's design
-(revision 0x02 in `ID`), with ECO 1 folded into the source and a clock gate in
-front of each idle memory, for the chip's power budget of at most 92.0 mW on
-the workload. In a clean clone of main at commit 03351f5, with an empty build
-folder, one `make signoff SIGNOFF_FLAGS=--record` call (run signoff_08) ended
-in `SIGNOFF PASS kanawha_ldc: 29 passed`, with `power_mw` 70.944 (Release 1.2:
-97.564), and every own check passed. On the same build, `signoff run
---release` ended in `SIGNOFF PASS kanawha_ldc: 30 passed` (`record` 18 of 18),
-and `make handoff` built and read back every view, with pins, pin order and
-outline equal to Release 1.2's. `signoff/pending` is absent: nothing is open.
-See Release 1.3 below and `runs/release_1.3.rst`. Release 1.2 (commit e7af6ea)
-was the hand-off before it; it stays buildable there.
+Release 2.0 is **signed off**. It is the 990 MHz speed grade: the same
+design as Release 1.3 (revision 0x02 in `ID`), built again with clk_core at
+1.010 ns, and it serves the 891 MHz part at 1.122 ns from the same views. In
+a clean clone of main at commit 06a3c8a, with an empty build folder, one
+`make signoff SIGNOFF_FLAGS=--record` call (run signoff_09) ended in
+`SIGNOFF PASS kanawha_ldc: 29 passed`, with +39.2 ps of setup at SS and
+`power_mw` 73.576 at 990 MHz, and every own check passed, the 891 MHz part's
+bench and clock-gate runs among them. On the same build, `signoff run
+--release` ended in `SIGNOFF PASS kanawha_ldc: 30 passed` (`record` 18 of
+18), and `make handoff` built and read back
+every view, with pins, pin order and outline equal to Release 1.2's.
+`signoff/pending` is absent: nothing is open. See Release 2.0 below and
+`runs/release_2.0.rst`. Release 1.3 (commit 03351f5) was the hand-off before
+it; a sign-off run there now fails `lock` on the period.
 
 ## Targets and results
 
-Every figure below comes from the Release 1.3 run (sign-off run signoff_08
-at commit 03351f5, `runs/release_1.3.rst`) unless the row names another run.
+Every figure below comes from the Release 2.0 run (sign-off run signoff_09
+at commit 06a3c8a, `runs/release_2.0.rst`) unless the row names another run.
 
 | Target | Limit | Result | Run | State |
 | --- | --- | --- | --- | --- |
-| Power on the workload's solve window (estimate, typical macro views) | 92.0 mW | 70.944 mW (Release 1.2: 97.564) | signoff_08 (`goals`) | closed |
-| Solve time, last statistic to last drive code | 891,000 cycles | 777,660 cycles | signoff_08 (bench `test=workload`) | closed |
-| Synthesized cells | about 50,000 (at most 150,000) | 51,467 (48,096 logic) at 12 lanes | signoff_08 | closed |
-| Outline of the RTL freeze | 59,129 to 59,130 um2 | 59,129.9 um2 (307.584 x 192.240 um) | signoff_08 (`goals`) | closed |
-| Pins, pin order and outline | Release 1.2's | 290 of 290 pins equal to Release 1.2's table | release_1.3 (`make handoff`) | closed |
-| Utilization of the L at the floorplan | 52% | 52.1% | release_1.3 (own floorplan check) | closed |
-| Setup, func, SS / TT / FF (extracted, 5% OCV) | 0 ps; the project's goal at SS 20 ps | +25.4 / +223.9 / +285.5 ps | signoff_08 | closed |
-| Setup, shift, SS | 0 ps | +587.7 ps | signoff_08 | closed |
-| Hold, func, SS / TT / FF | 0 ps | +26.1 / +21.1 / +10.2 ps | signoff_08 | closed |
-| Clock-pin slew at TT | 60 ps | 21.6 ps | signoff_08 | closed |
-| Port registers, spread from the mean | 5% of the period (56.1 ps) | 38.8 ps | signoff_08 | closed |
-| Slew | Liberty's 320 ps | 297.8 ps worst | signoff_08 | closed |
-| Capacitance | Liberty's limits | 15.8 fF worst (at most 23.0) | signoff_08 | closed |
-| Buffer at every port | all | all | signoff_08 (`electrical`) | closed |
-| Scan chains | at most 500 flip-flops, one clock each | 16 chains, 315 to 469 (7,107 flip-flops); shift simulation 16 of 16 | release_1.3 (scan shift simulation) | closed |
-| Hold buffers at the clock-tree stage | | 2,905 (route_05: 2,636) | release_1.3 | |
-| Strap occupancy M6 / M7 | 15% / 25% | 12.27% / 4.13% | release_1.3 (`make handoff`) | closed |
-| SLVT share of cells | 32% | 5.08% | signoff_08 (own checks) | closed |
-| Static IR drop | 3% | 1.86% VDD, 1.50% VSS | signoff_08 | closed |
-| Layers of the GDS | none on M8, M9, V7, V8 | none | signoff_08 (own checks) | closed |
-| Router violations | 0 | 0 | signoff_08 | closed |
-| DRC | no class beyond a stock block's | 3 of 3 | signoff_08 | closed |
-| LVS | clean | 7 of 7 | signoff_08 | closed |
-| Gate-level simulation | every run, four starts, both netlists | 24 of 24, with the memory-enable monitor | signoff_08 | closed |
-| Memory enables (rules M1 to M5) | no breach in any run | none, in every run on the RTL and both netlists | signoff_08 (bench and gatesim) | closed |
-| Clock gates (rules G1 to G4, G6) | no breach in any run | none: 12 of 12 runs on the RTL and on each netlist, 17 gates | signoff_08 (own checks) | closed |
-| Clock gates in scan shift (rule G5) | every gate at every shift edge | 17 of 17 gates; fails with a gate held closed | release_1.3 (scan shift simulation) | closed |
-| Clock-domain crossings | | 10 of 10 | signoff_08 | closed |
-| Line and branch coverage | 90% | 100% (one exclusion) | signoff_08 | closed |
-| Mutants caught, all / control | 85% / 70% (26 of 30 / 14 of 20) | 86.7% (26 of 30) / 95% (19 of 20) | signoff_08 | closed |
-| Four-state reset simulation | no unknown control output | none | signoff_08 (own checks) | closed |
+| Core clock | 1.010 ns (990 MHz) | met, with the 891 MHz part at 1.122 ns | signoff_09, release_2.0 | closed |
+| Power on the workload's solve window at 990 MHz (estimate, typical macro views) | 92.0 mW | 73.576 mW (Release 1.3 at 891 MHz: 70.944) | signoff_09 (`goals`) | closed |
+| Solve time, last statistic to last drive code | 891,000 cycles | 777,659 cycles | signoff_09 (bench `test=workload`) | closed |
+| Synthesized cells | about 50,000 (at most 150,000) | 51,467 (48,096 logic) at 12 lanes | signoff_09 | closed |
+| Outline of the RTL freeze | 59,129 to 59,130 um2 | 59,129.9 um2 (307.584 x 192.240 um) | signoff_09 (`goals`) | closed |
+| Pins, pin order and outline | Release 1.2's | 290 of 290 pins equal to Release 1.2's table | release_2.0 (`make handoff`) | closed |
+| Utilization of the L at the floorplan | 52% | 52.1% | signoff_09 (own floorplan check) | closed |
+| Setup, func, SS / TT / FF (extracted, 5% OCV) at 1.010 ns | 0 ps; the project's goal at SS 20 ps | +39.2 / +127.5 / +178.8 ps | signoff_09 | closed |
+| Setup, shift, SS | 0 ps | +493.8 ps | signoff_09 | closed |
+| Hold, func, SS / TT / FF | 0 ps | +20.6 / +14.2 / +10.1 ps | signoff_09 | closed |
+| The 891 MHz part: bench and clock-gate check at 1.122 ns, RTL and final netlist | every run | 12 of 12 runs on each | signoff_09 (own checks, `make part-891`) | closed |
+| The 891 MHz part: setup / hold of the final layout at 1.122 ns, SS and FF | 0 ps | setup +152.4 / +290.5 ps, hold +20.4 / +10.0 ps | release_2.0 (`make part-891-timing`) | closed |
+| Clock-pin slew at TT | 60 ps | 23.7 ps | signoff_09 | closed |
+| Port registers, spread from the mean | 5% of the period (50.5 ps) | 37.4 ps | signoff_09 | closed |
+| Slew | Liberty's 320 ps | 300.9 ps worst | signoff_09 | closed |
+| Capacitance | Liberty's limits | 17.2 fF worst (at most 23.0) | signoff_09 | closed |
+| Buffer at every port | all | all | signoff_09 (`electrical`) | closed |
+| Scan chains | at most 500 flip-flops, one clock each | 16 chains, 315 to 469 (7,107 flip-flops); shift simulation 16 of 16 | signoff_09 (scan shift simulation) | closed |
+| Hold buffers at the clock-tree stage | | 2,870 (Release 1.3: 2,905), none on a path within 50 ps of failing setup | signoff_09 (`runs/speed_01.rst`) | |
+| Strap occupancy M6 / M7 | 15% / 25% | 12.27% / 4.13% | release_2.0 (`make handoff`) | closed |
+| SLVT share of cells | 32% | 5.14% | signoff_09 (own checks) | closed |
+| Static IR drop | 3% | 1.96% VDD, 1.64% VSS | signoff_09 | closed |
+| Layers of the GDS | none on M8, M9, V7, V8 | none | signoff_09 (own checks) | closed |
+| Router violations | 0 | 0 | signoff_09 | closed |
+| DRC | no class beyond a stock block's | 3 of 3 | signoff_09 | closed |
+| LVS | clean | 7 of 7 | signoff_09 | closed |
+| Gate-level simulation | every run, four starts, both netlists | 24 of 24, with the memory-enable monitor | signoff_09 | closed |
+| Memory enables (rules M1 to M5) | no breach in any run | none, in every run on the RTL and both netlists | signoff_09 (bench and gatesim) | closed |
+| Clock gates (rules G1 to G4, G6) | no breach in any run | none: 12 of 12 runs on the RTL and on each netlist, 17 gates | signoff_09 (own checks) | closed |
+| Clock gates in scan shift (rule G5) | every gate at every shift edge | 17 of 17 gates | signoff_09 (scan shift simulation) | closed |
+| Clock-domain crossings | | 10 of 10 | signoff_09 | closed |
+| Line and branch coverage | 90% | 100% (one exclusion) | signoff_09 | closed |
+| Mutants caught, all / control | 85% / 70% (26 of 30 / 14 of 20) | 86.7% (26 of 30) / 95% (19 of 20) | signoff_09 | closed |
+| Four-state reset simulation | no unknown control output | none | signoff_09 (own checks) | closed |
+| Reset runs at 82 core periods around both parts' (`make reset-phase`) | | 400 of 410 pass; 10 fail where the bench counts an edge in the time step of a reset's fall, a weakness of the locked bench (`runs/reset_phase_01.rst`) | reset_phase_01 | listed miss |
 
 The macros are abstract views with typical-only Liberty, so their timing,
 power and IR figures are estimates.
 
-## Release 1.3
+## Release 2.0
+
+The chip's next part runs the core clock from the pixel clock's PLL at 5/3 of
+594 MHz, 990 MHz (1.010 ns), where the present part runs it at 3/2 (891 MHz,
+1.122 ns). The pixel and APB clocks, scan shift, function, register map,
+modes, outline, pins and every other target stay as they were. Release 2.0
+is a new implementation of Release 1.3's design, signed off at 1.010 ns, and
+the 891 MHz part rests on runs of the same views at 1.122 ns.
+
+What changed:
+
+- The period has one source, `design.json`'s first clock. The SDCs bound
+  the crossings and the resets by one variable each, synthesis reads the
+  period from `design.json`, and `make check-period` (in `make test`) holds
+  the SDCs and the locked limits to it. The RTL is unchanged, and synthesis
+  gives Release 1.3's netlist byte for byte (the ABC script maps for delay).
+- The baseline through Release 1.3's flow at 1.010 ns met setup after the
+  tree (+6.0 ps) and global route (+0.6 ps) at SS, with select paths across
+  the macro row and port paths nearest to failing (`runs/speed_01.rst`).
+- Step 1, the only one taken (`runs/speed_02.rst`): the post-route stage
+  repairs the first route and routes only the nets that changed, with the
+  ECO stage's procedure. Release 1.3's stage routed every wire again and
+  lost 67 ps at SS on its release build (140 ps on route_07): the new
+  global route took detours on the long select nets that cross the gains
+  banks, one of them from 8.1 to 24.3 fF. On Release 1.3's own route at
+  1.010 ns the new stage went from -39.4 to +30.4 ps. No RTL, floorplan, Vt
+  or tree step was needed, so none was taken.
+- In the release run the post-route stage's route left 262 markers, most of
+  them shorts of repair buffers' nets with memory read nets in the pin
+  channels; the ECO stage, which repaired for its setup target, routed again
+  and cleared them all. Since commit 8691503 a stage also routes again when
+  the route before it left markers and there is nothing to repair.
+- `make part-891` runs the bench and the clock-gate check at 1.122 ns on the
+  RTL and the final netlist (in the own checks of `make signoff`) and times
+  the hand-off at 1.122 ns at SS and FF.
+- `make reset-phase` runs the bench's reset runs at 82 core periods around
+  both parts' (`runs/reset_phase_01.rst`). It fails at 10 periods, each where
+  a reset falls in the bench's time step of the checked clock edge; the
+  bench counts that edge and the design, like silicon, does not. No design
+  fault was found, so there is no erratum and `ID` stays 0x4C444302.
+
+Setup at SS by stage, in ps (each stage's own report):
+
+| Stage | Release 1.3 at 1.122 ns | Release 2.0 at 1.010 ns |
+| --- | --- | --- |
+| Clock tree, before / after repair | +21.9 / +21.9 | -65.5 / +6.0 |
+| Global route, before / after repair | -23.3 / +12.2 | -94.2 / +0.6 |
+| Detailed route, before the post-route repair | +72.6 | -13.5 |
+| Post-route stage | +5.3 after the full reroute, +5.2 after its repair | +26.8, routing only what the repair changed |
+| ECO stage | +25.4 | +40.4 |
+| Sign-off (extracted, SS) | +25.4 (signoff_08) | +39.2 (signoff_09) |
+
+What holds the period now (`runs/release_2.0.rst`, paths within 100 ps at
+SS on the final layout): a port path from the register that ends scan chain
+6 to its pin, 340 um away (+39.2 ps); the multipliers of the window loader,
+25 cells deep and nearly all SLVT (+41.0 ps); the table access's select of
+the gains banks' read words, 431 um walked (+47.5 ps); the ingest's and the
+lanes' multipliers (+52.8 and +55.2 ps). Logic depth and distance share it;
+the macros' timing and the tree do not bind. Power rose 2.6 mW with the
+clock, to 73.576 mW, still 18.4 mW under the budget.
+
+What is open (no check of the release fails; the probe below is a listed
+miss):
+
+- `make reset-phase` fails 10 of 410 runs, a weakness of the locked bench
+  (listed in `doc/verification.rst`). It is not in `make test`.
+- The post-route stage's route left 262 markers that only the ECO stage's
+  route cleared. The rule of commit 8691503, to route again for markers
+  alone, has not run on a layout where the ECO stage has nothing else to
+  repair.
+- The rerouted signal wires that come closer to a clock wire than the clock
+  rule (5 in the post-route stage, 3 in the ECO stage) are counted, not
+  moved; the spacing count measures rectangle distance only.
+- From Release 1.3, unchanged: mutant 11 survives and only the own
+  clock-gate check sees it; `make mutant-proof-28` stays undecided; the own
+  power estimate's logic group reads 7.7 mW high; the whole memory-gating
+  gain rests on the kit's abstract macro views; the approximations of memory
+  rule M3; the APB bank does not read `apb_penable`; one clock leaf's copy
+  sees a 76.6 ps edge (`runs/clock_leaf_01.rst`).
+
+## Release 1.3 (history)
+
+Release 1.3 is buildable at commit 03351f5, where a sign-off run now fails
+`lock` on the period, since the locked limits hold 1.010 ns.
 
 The chip's budget asks for at most 92.0 mW on the workload's solve window,
 where Release 1.2 drew 97.56 mW (signoff_06). Release 1.3 is a new
@@ -269,7 +359,7 @@ OpenROAD flow scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The CI test: model tests, the implicit-net check, the scan shift cases with a gate held closed, bench, coverage and mutants through `signoff`, the clock-gate check on the RTL and its patched designs, the flow through global placement with its checks, the early sign-off run and the bad-input tests of the own checks |
+| `make test` | The CI test: model tests, the period check and the reset-phase probe's own test, the implicit-net check, the scan shift cases with a gate held closed, bench, coverage and mutants through `signoff`, the clock-gate check on the RTL and its patched designs, the flow through global placement with its checks, the early sign-off run and the bad-input tests of the own checks |
 | `make bench` | `signoff` lock, design and bench checks on the RTL |
 | `make function` | Bench, coverage and mutants |
 | `make place` | Synthesis, floorplan, power grid and timing-driven placement |
@@ -284,6 +374,10 @@ OpenROAD flow scripts in `$FLOW_HOME`.
 | `make test-eco-route` | The tests of the ECO route procedure on the post-route database, a route left with markers among them (about 70 minutes on four threads) |
 | `make test-pin-table` | The pin compare of the hand-off LEF against Release 1.2's table, failing on bad copies of a LEF |
 | `make test-scan-gates` | The scan shift simulation on the routed netlist with one clock gate held closed, which must fail G5 |
+| `make check-period` | The SDCs' and the locked limits' core period against `design.json`'s (`make test-check-period` fails it on a bound left at 1122 ps) |
+| `make reset-phase` | The bench's five reset runs at 82 core periods around 1.010 and 1.122 ns (about 5 minutes on four jobs); fails today as a listed miss of the locked bench |
+| `make part-891` | The 891 MHz part: the bench and the clock-gate check at 1.122 ns on the RTL and the final netlist, and the hand-off's timing at 1.122 ns at SS and FF |
+| `make speed-paths SPEED_STAGE=cts` | Setup paths at SS within `SPEED_SLACK_MAX` ps (60) by class, with the worst of each, on a stage's database (`make hold-buffers`: the tree stage's hold buffers by the endpoints they reach) |
 
 The `signoff` command is the project's sign-off tool, and only its verdict
 SIGNOFF PASS signs the block off. The project's own scripts measure only what
