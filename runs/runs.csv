@@ -46,3 +46,4 @@ reset_phase_01,2026-12-27,d8193e5,bench,,,,,,,,"make reset-phase: the bench's fi
 speed_02,2026-12-27,06a3c8a,post_route,0.0304,0.000,0.0079,0,0,,,"the new post-route stage (repair on the first route, only changed nets routed again) on release_1.3's route.odb at 1.010 ns, three threads, 29 min: setup -39.4 to +30.4 ps at SS, hold -10.7 to +7.9 ps at FF, 203 cells changed, 191 nets routed again, 0 markers; the full reroute of Release 1.3 had lost 67 ps on the same route at 1.122 ns (runs/speed_02.rst)"
 release_2.0,2026-12-27,06a3c8a,signoff,0.0392,0.000,0.0101,0,0,7898,55598,"Release 2.0 at 1.010 ns: clean clone, empty build folder, one make signoff SIGNOFF_FLAGS=--record call (2 h 10 min, flow 1 h 33 min): SIGNOFF PASS kanawha_ldc: 29 passed (signoff_09), power_mw 73.576, setup +39.2/+127.5/+178.8 ps, hold +10.1 ps at FF, IR 1.96%, mutants 26 of 30 and 19 of 20; own checks passed, 891 MHz bench and clock-gate runs 12 of 12 on the RTL and the final netlist; --release SIGNOFF PASS kanawha_ldc: 30 passed (record 18 of 18), 25 min; hand-off read back (pins equal to Release 1.2's table); 891 MHz part at 1.122 ns: setup +152.4/+290.5 ps and hold +20.4/+10.0 ps at SS/FF"
 rerun_2.0,2026-12-27,8691503,final,0.0392,0.000,0.0101,0,0,,55598,"the flow of commit 8691503 (shared repair and fill procedures, markers rule) from release_2.0's global route on eight threads: post_route.odb, eco.odb and final.odb equal to release_2.0's byte for byte, final.gds equal shape for shape (KLayout LayoutDiff)"
+eco_carried_01,2026-12-27,2bf85fd,eco,0.0404,0.000,0.0100,0,0,,,"make test-eco-route-clean and make test-eco-route-carried-markers on release_2.0's eco.odb, four threads: with nothing to repair the ECO stage passed the layout on unchanged; with a post-route report of two markers it routed the layout again (0 cells, 0 nets changed, 28 of 28 clock wires restored) and left 0 markers in 12 minutes"

@@ -139,8 +139,10 @@ miss):
   (listed in `doc/verification.rst`). It is not in `make test`.
 - The post-route stage's route left 262 markers that only the ECO stage's
   route cleared. The rule of commit 8691503, to route again for markers
-  alone, has not run on a layout where the ECO stage has nothing else to
-  repair.
+  alone, ran in `make test-eco-route-carried-markers` (run eco_carried_01)
+  on the release's clean layout with a report of two markers: the ECO stage
+  routed again and left 0 markers in 12 minutes. It has not run on a layout
+  that carries real markers and needs no other repair.
 - The rerouted signal wires that come closer to a clock wire than the clock
   rule (5 in the post-route stage, 3 in the ECO stage) are counted, not
   moved; the spacing count measures rectangle distance only.
