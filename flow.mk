@@ -157,7 +157,7 @@ $(FINISH_STAMP): | $(ECO_STAMP)
 	$(PYTHON_EXE) scripts/layer_census.py $(FLOW_BUILD)/final.gds --out $(FLOW_BUILD)/final/layer_census.rst
 	$(PYTHON_EXE) flow/common/gds_image.py $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 	$(call corner_reports,final.odb,final,extracted)
-	export CHECK_ODB=$(FLOW_BUILD)/final.odb; $(call run_openroad,scripts/check_floorplan.tcl,$(FLOW_BUILD)/final/check_floorplan.rpt)
+	export CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_ROUTED=1; $(call run_openroad,scripts/check_floorplan.tcl,$(FLOW_BUILD)/final/check_floorplan.rpt)
 	touch $@
 
 # Shift a pattern through every chain of the routed netlist

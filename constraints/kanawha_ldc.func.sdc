@@ -86,6 +86,8 @@ set_input_delay -clock clk_pix 0 [get_ports rst_pix_n]
 set_input_delay -clock clk_apb 0 [get_ports rst_apb_n]
 
 # The resets are asserted asynchronously and released through synchronizers, so their ports are bounded to one core period and carry no hold check.
+# Out of scan mode they reach only the synchronizers and, through the synchronizers' gate stages, the handshake outputs
+# stats_ready, pred_valid, drive_valid and apb_pready, which they lower at once; make reset-reach checks the synthesized netlist for that.
 set_max_delay -ignore_clock_latency $clk_core_period -from [get_ports {rst_core_n rst_pix_n rst_apb_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_pix_n rst_apb_n}]
 

@@ -39,6 +39,12 @@ module kanawha_ldc #(
   localparam int QUADS = LANES / 4;
   localparam int LANE_BITS = $clog2(LANES + 1);
 
+  // Each output buffer holds two groups' beats, so that a group can start while
+  // the one before it drains: a group sends LANES / 2 drive and LANES / 4
+  // prediction beats.
+  localparam int DRIVE_BEATS = (LANES > 16) ? LANES : 16;
+  localparam int PRED_BEATS = (LANES / 2 > 8) ? LANES / 2 : 8;
+
   // Reset synchronizer outputs
   logic core_reset_gate_n;
   logic core_reset_n;
@@ -236,7 +242,6 @@ module kanawha_ldc #(
     .pix_core_reset_gate_n(pix_core_reset_gate_n),
     .core_reset_n(core_reset_n),
     .core_pix_reset_n(core_pix_reset_n),
-    .core_reset_gate_n(core_reset_gate_n),
     .test_enable(scan_en),
     .stats_valid(stats_valid),
     .stats_ready(stats_ready),
@@ -300,7 +305,9 @@ module kanawha_ldc #(
 
   // Sequencer
   ldc_sequencer #(
-    .LANES(LANES)
+    .LANES(LANES),
+    .DRIVE_BEATS(DRIVE_BEATS),
+    .PRED_BEATS(PRED_BEATS)
   ) u_sequencer (
     .clk(clk_core),
     .reset_n(core_reset_n),
@@ -440,7 +447,8 @@ module kanawha_ldc #(
 
   // Drive update
   ldc_drive_update #(
-    .LANES(LANES)
+    .LANES(LANES),
+    .DRIVE_BEATS(DRIVE_BEATS)
   ) u_drive_update (
     .clk(clk_core),
     .reset_n(core_reset_n),
@@ -479,7 +487,9 @@ module kanawha_ldc #(
   );
 
   // Prediction output
-  ldc_pred_output u_pred_output (
+  ldc_pred_output #(
+    .PRED_BEATS(PRED_BEATS)
+  ) u_pred_output (
     .clk(clk_core),
     .reset_n(core_reset_n),
     .reset_gate_n(core_reset_gate_n),
@@ -523,7 +533,6 @@ module kanawha_ldc #(
   ldc_sram_256x128 u_codes_set0_bank0 (
     .clk(clk_core),
     .reset_n(core_reset_n),
-    .reset_gate_n(core_reset_gate_n),
     .test_enable(scan_en),
     .enable(code_enable[0][0]),
     .write(code_write[0][0]),
@@ -535,7 +544,6 @@ module kanawha_ldc #(
   ldc_sram_256x128 u_codes_set0_bank1 (
     .clk(clk_core),
     .reset_n(core_reset_n),
-    .reset_gate_n(core_reset_gate_n),
     .test_enable(scan_en),
     .enable(code_enable[0][1]),
     .write(code_write[0][1]),
@@ -547,7 +555,6 @@ module kanawha_ldc #(
   ldc_sram_256x128 u_codes_set0_bank2 (
     .clk(clk_core),
     .reset_n(core_reset_n),
-    .reset_gate_n(core_reset_gate_n),
     .test_enable(scan_en),
     .enable(code_enable[0][2]),
     .write(code_write[0][2]),
@@ -559,7 +566,6 @@ module kanawha_ldc #(
   ldc_sram_256x128 u_codes_set1_bank0 (
     .clk(clk_core),
     .reset_n(core_reset_n),
-    .reset_gate_n(core_reset_gate_n),
     .test_enable(scan_en),
     .enable(code_enable[1][0]),
     .write(code_write[1][0]),
@@ -571,7 +577,6 @@ module kanawha_ldc #(
   ldc_sram_256x128 u_codes_set1_bank1 (
     .clk(clk_core),
     .reset_n(core_reset_n),
-    .reset_gate_n(core_reset_gate_n),
     .test_enable(scan_en),
     .enable(code_enable[1][1]),
     .write(code_write[1][1]),
@@ -583,7 +588,6 @@ module kanawha_ldc #(
   ldc_sram_256x128 u_codes_set1_bank2 (
     .clk(clk_core),
     .reset_n(core_reset_n),
-    .reset_gate_n(core_reset_gate_n),
     .test_enable(scan_en),
     .enable(code_enable[1][2]),
     .write(code_write[1][2]),
@@ -596,7 +600,6 @@ module kanawha_ldc #(
   ldc_sram_256x128 u_gains_bank0 (
     .clk(clk_core),
     .reset_n(core_reset_n),
-    .reset_gate_n(core_reset_gate_n),
     .test_enable(scan_en),
     .enable(gain_enable[0]),
     .write(gain_write[0]),
@@ -608,7 +611,6 @@ module kanawha_ldc #(
   ldc_sram_256x128 u_gains_bank1 (
     .clk(clk_core),
     .reset_n(core_reset_n),
-    .reset_gate_n(core_reset_gate_n),
     .test_enable(scan_en),
     .enable(gain_enable[1]),
     .write(gain_write[1]),
@@ -620,7 +622,6 @@ module kanawha_ldc #(
   ldc_sram_256x128 u_gains_bank2 (
     .clk(clk_core),
     .reset_n(core_reset_n),
-    .reset_gate_n(core_reset_gate_n),
     .test_enable(scan_en),
     .enable(gain_enable[2]),
     .write(gain_write[2]),

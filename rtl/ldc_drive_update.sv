@@ -2,7 +2,8 @@
 
 module ldc_drive_update #(
   parameter int LANES = 12,
-  parameter int LANE_BITS = $clog2(LANES + 1)
+  parameter int LANE_BITS = $clog2(LANES + 1),
+  parameter int DRIVE_BEATS = 16
 ) (
   input  logic                   clk,
   input  logic                   reset_n,
@@ -369,7 +370,7 @@ module ldc_drive_update #(
 
   ldc_stream_buffer #(
     .WIDTH(32),
-    .DEPTH(16)
+    .DEPTH(DRIVE_BEATS)
   ) u_buffer (
     .clk(clk),
     .reset_n(reset_n),

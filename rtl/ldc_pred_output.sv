@@ -1,6 +1,8 @@
 // Prediction output
 
-module ldc_pred_output (
+module ldc_pred_output #(
+  parameter int PRED_BEATS = 8
+) (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        reset_gate_n,
@@ -47,7 +49,7 @@ module ldc_pred_output (
 
   ldc_stream_buffer #(
     .WIDTH(64),
-    .DEPTH(8)
+    .DEPTH(PRED_BEATS)
   ) u_buffer (
     .clk(clk),
     .reset_n(reset_n),

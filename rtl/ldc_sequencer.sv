@@ -2,7 +2,9 @@
 
 module ldc_sequencer #(
   parameter int LANES = 12,
-  parameter int LANE_BITS = $clog2(LANES + 1)
+  parameter int LANE_BITS = $clog2(LANES + 1),
+  parameter int DRIVE_BEATS = 16,
+  parameter int PRED_BEATS = 8
 ) (
   input  logic                   clk,
   input  logic                   reset_n,
@@ -79,8 +81,6 @@ module ldc_sequencer #(
   localparam int QUADS = LANES / 4;
   localparam int OFFSET_MAX = (LANES % 8 == 0) ? 0 : 4;
   localparam int SEGMENT_WORDS = (OFFSET_MAX + LANES + 6) / 8 + 2;
-  localparam int DRIVE_BEATS = 16;
-  localparam int PRED_BEATS = 8;
 
   // A row position with its memory bank and the word address of column 0.
   // Rows above the panel keep bank and address at 0.
@@ -367,6 +367,7 @@ module ldc_sequencer #(
   assign pred_need = pending_prediction ? pred_charge : '0;
 
   // Count the free beats of each output buffer
+  // The counts hold up to 31 drive and 15 prediction beats, the buffers of up to 30 lanes.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       drive_credit <= 5'(DRIVE_BEATS);

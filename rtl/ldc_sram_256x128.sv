@@ -3,7 +3,6 @@
 module ldc_sram_256x128 (
   input  logic         clk,
   input  logic         reset_n,
-  input  logic         reset_gate_n,
   input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
@@ -27,13 +26,11 @@ module ldc_sram_256x128 (
   // Gate the clock between accesses
   // The edge after each access still reaches the macro, so that it samples its
   // enable low and its read data and enable behave as on a free-running clock.
-  // The clock runs through a reset, as the other gates do. It opens as soon as
-  // the reset is asserted, on the synchronizer's asynchronous output, because
-  // the synchronous reset falls only two edges later and from power-up the
-  // macro must see those edges.
+  // The clock runs through a reset, as the other gates do, from the edge at
+  // which the synchronous reset falls. The enable changes only on clock edges.
   ldc_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(enable || enable_last || !reset_n || !reset_gate_n),
+    .enable(enable || enable_last || !reset_n),
     .test_enable(test_enable),
     .gated_clk(memory_clk)
   );

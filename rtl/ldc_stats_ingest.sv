@@ -9,7 +9,6 @@ module ldc_stats_ingest (
   input  logic         pix_core_reset_gate_n,
   input  logic         core_reset_n,
   input  logic         core_pix_reset_n,
-  input  logic         core_reset_gate_n,
   input  logic         test_enable,
   input  logic         stats_valid,
   output logic         stats_ready,
@@ -331,7 +330,6 @@ module ldc_stats_ingest (
   ldc_sram_256x128 u_targets_bank0 (
     .clk(clk_core),
     .reset_n(core_reset_n),
-    .reset_gate_n(core_reset_gate_n),
     .test_enable(test_enable),
     .enable(bank_enable[0]),
     .write(bank_write),
@@ -343,7 +341,6 @@ module ldc_stats_ingest (
   ldc_sram_256x128 u_targets_bank1 (
     .clk(clk_core),
     .reset_n(core_reset_n),
-    .reset_gate_n(core_reset_gate_n),
     .test_enable(test_enable),
     .enable(bank_enable[1]),
     .write(bank_write),
@@ -355,7 +352,6 @@ module ldc_stats_ingest (
   ldc_sram_256x128 u_targets_bank2 (
     .clk(clk_core),
     .reset_n(core_reset_n),
-    .reset_gate_n(core_reset_gate_n),
     .test_enable(test_enable),
     .enable(bank_enable[2]),
     .write(bank_write),

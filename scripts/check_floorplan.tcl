@@ -76,8 +76,7 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {[llength $inside] == 0}] notch_pins "[llength $inside] pins on the notch edges [lrange $inside 0 4]"
 
-# Block the notch on every routing layer, up to one row inside its edges
-set inset [expr {round($::row_height * $dbu)}]
+# Block the notch on every routing layer from its own edges
 set unblocked {}
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING"} {
@@ -86,7 +85,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
   set covered 0
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[$box getTechLayer] eq $layer && [$box xMin] <= $notch_lx + $inset && [$box yMin] <= $notch_ly + $inset && [$box xMax] >= $notch_ux && [$box yMax] >= $notch_uy} {
+    if {[$box getTechLayer] eq $layer && [$box xMin] <= $notch_lx && [$box yMin] <= $notch_ly && [$box xMax] >= $notch_ux && [$box yMax] >= $notch_uy} {
       set covered 1
     }
   }
@@ -94,7 +93,64 @@ foreach layer [[ord::get_db_tech] getLayers] {
     lappend unblocked [$layer getName]
   }
 }
-verdict [expr {[llength $unblocked] == 0}] notch_layers "layers left open in the notch: [expr {[llength $unblocked] ? $unblocked : {none}}]"
+verdict [expr {[llength $unblocked] == 0}] notch_layers "layers not obstructed from the notch edges: [expr {[llength $unblocked] ? $unblocked : {none}}]"
+
+# No rail, strap, via or routed wire of the block inside the notch
+# Special wires are read box by box, and each signal wire whose bounding box reaches the notch shape by shape
+# (metal of segments, patches and vias).
+source $root/flow/common/eco_route.tcl
+set special {}
+set special_count 0
+set wired {}
+set wired_count 0
+set nets_read 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      incr special_count
+      if {[overlaps $box $notch_lx $notch_ly $notch_ux $notch_uy]} {
+        set layer [expr {[$box isVia] ? "via" : [[$box getTechLayer] getName]}]
+        lappend special [format "%s %s %.3f %.3f %.3f %.3f" [$net getName] $layer \
+                           [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr nets_read
+  set bbox [$wire getBBox]
+  if {$bbox eq "" || $bbox eq "NULL"} {
+    continue
+  }
+  lassign $bbox box_lx box_ly box_ux box_uy
+  if {!($box_lx < $notch_ux && $box_ux > $notch_lx && $box_ly < $notch_uy && $box_uy > $notch_ly)} {
+    continue
+  }
+  foreach rectangle [wire_rectangles $wire] {
+    lassign $rectangle layer_name lx ly ux uy
+    incr wired_count
+    if {$lx < $notch_ux && $ux > $notch_lx && $ly < $notch_uy && $uy > $notch_ly} {
+      lappend wired [format "%s %s %.3f %.3f %.3f %.3f" [$net getName] $layer_name [microns $lx] [microns $ly] [microns $ux] [microns $uy]]
+    }
+  }
+}
+if {$special_count == 0} {
+  verdict 0 notch_rails "the database has no special wires, so the rails could not be read"
+} else {
+  verdict [expr {[llength $special] == 0}] notch_rails "[llength $special] of $special_count rail, strap and via boxes reach into the notch [lrange $special 0 2]"
+}
+if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) && $nets_read == 0} {
+  verdict 0 notch_wires "no net of the routed database has a wire, so the routed shapes could not be read"
+}
+verdict [expr {[llength $wired] == 0}] notch_wires "[llength $wired] routed shapes reach into the notch ($nets_read routed nets read) [lrange $wired 0 2]"
+foreach line [lrange $special 0 49] {
+  puts "INFO  notch_rail             $line"
+}
+foreach line [lrange $wired 0 49] {
+  puts "INFO  notch_wire             $line"
+}
 
 # Utilization of the L from the synthesized area
 set core_area [expr {double([$core dx]) * [$core dy]}]

@@ -566,7 +566,9 @@ module kanawha_ldc_tb;
     longint expected;
     if (checks_on) begin
       // Every macro has exactly one model, and each has seen a clock edge
-      if (!probes_checked && core_cycle > 2) begin
+      // Judge this at edge 5 of the power-up reset, since rule G2 runs a gate
+      // only from edge 3 of a core reset and a gated macro may see no edge before.
+      if (!probes_checked && (core_reset_edges > RESET_QUIET_EDGE || core_cycle > 64)) begin
         probes_checked = 1'b1;
         for (int m = 0; m < ldc_macro_probe_pkg::MACROS; m++) begin
           if (ldc_macro_probe_pkg::instances[m] != 1 || !ldc_macro_probe_pkg::edge_seen[m])

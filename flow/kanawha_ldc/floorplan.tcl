@@ -91,11 +91,12 @@ initialize_floorplan -site $site \
 source $derived_dir/make_tracks.tcl
 
 # Cut the notch out of the rows
+# The row below the notch's south edge is cut too: its rail on that edge would reach 9 nm into the notch.
 set notch_lx [expr {round($notch_x * $dbu)}]
 set notch_ly [expr {round($notch_y * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $notch_ly || [$box xMax] <= $notch_lx} {
+  if {[$box yMax] < $notch_ly || [$box xMax] <= $notch_lx} {
     continue
   }
   set site_object [$row getSite]
@@ -113,11 +114,9 @@ set notch_ux [expr {round($die_width * $dbu)}]
 set notch_uy [expr {round($die_height * $dbu)}]
 odb::dbBlockage_create $block $notch_lx $notch_ly $notch_ux $notch_uy
 
-# Start the obstructions one row inside the notch, so that the rails along its edges stay whole.
-set inset [expr {round($row_height * $dbu)}]
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] eq "ROUTING"} {
-    odb::dbObstruction_create $block $layer [expr {$notch_lx + $inset}] [expr {$notch_ly + $inset}] $notch_ux $notch_uy
+    odb::dbObstruction_create $block $layer $notch_lx $notch_ly $notch_ux $notch_uy
   }
 }
 
