@@ -209,8 +209,10 @@ counted as dropped too.
 
 A frame is complete when the beat of zone (H - 1, W - 1) has been written. The
 block then stops accepting beats (``stats_ready`` falls once the eight-entry
-input FIFO is full) until the solve of that frame has written back the codes of
-its last update pass. Beats that arrive meanwhile wait in the FIFO.
+input FIFO is full, so exactly eight beats wait) until the solve of that frame
+has written back the codes of its last update pass (the frame's release).
+After a frame's release the ingest takes beats as they come. It waits for zone
+(0, 0) only after a pixel or core reset or an applied commit.
 
 The ingest writes one target every two clk_core cycles at most, so
 ``stats_ready`` is low part of the time even with no solve running.
@@ -239,9 +241,13 @@ Drive codes and predicted values leave in raster order, starting with zone
 
 A solve sends exactly ``ceil(W*H/2)`` drive beats and ``ceil(W*H/4)``
 prediction beats. The last beat of each is padded with zeros. Each stream has
-its own output buffer (16 drive beats and 8 prediction beats). A stalled sink
-stops the solver at the next group boundary and loses nothing. While a sink is
-stalled the other stream is not affected, except through that stop.
+its own output buffer, of ``max(16, LANES)`` drive beats and
+``max(8, LANES / 2)`` prediction beats (16 and 8 at 12 lanes). A group sends
+``LANES / 2`` drive beats or ``LANES / 4`` prediction beats, so each buffer
+holds at least two groups' beats, and a sink that is always ready never stops
+the solver. A stalled sink stops the solver at the next group boundary and
+loses nothing. While a sink is stalled the other stream is not affected, except
+through that stop.
 
 Solve
 -----
@@ -276,8 +282,8 @@ each other with no gap. A solve adds one kernel row of 15 cycles at its start
 and the write-back of the last group at its end. On the full panel with eight
 iterations, a pass takes 97,200 cycles at 12 lanes, and the time from the
 acceptance of a frame's last statistics beat to the acceptance of the last
-drive beat is 8 x 97,200 = 777,600 cycles plus at most a few hundred cycles
-with always-ready sinks. The specification's limit is 891,000 cycles.
+drive beat is 8 x 97,200 = 777,600 cycles plus at most 100 cycles with
+always-ready sinks. The specification's limit is 891,000 cycles.
 
 The kernel weights of each class must sum to less than 1.0, so that the 32-bit
 sum cannot wrap. Software must keep this rule; the block does not check it.
@@ -380,11 +386,12 @@ Registers are 32 bits wide. Reserved bits read 0 and ignore writes. Rows marked
 
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. ``SOLVE_DONE``
 is set when a solve has finished (its last prediction beat has entered the
-output buffer), and ``DROPPED`` when ``DROP_COUNT`` changes. Both are set in
-the clk_apb domain a few cycles after the event. This holds across a core
-reset too: a beat dropped just after ``rst_core_n`` is released sets
-``DROPPED``, while the clearing of both counts by the reset itself sets
-neither bit.
+output buffer), and ``DROPPED`` when ``DROP_COUNT`` changes. Both are set
+within four clk_apb cycles of the event. This holds across a core reset too: a
+beat dropped just after ``rst_core_n`` is released sets ``DROPPED``, while the
+clearing of both counts by the reset itself sets neither bit. An event that
+reaches the APB domain while it is in reset, up to four clk_apb cycles after
+``rst_apb_n`` rises, sets no ``IRQ_STATUS`` bit, but the counts include it.
 
 ``ID[7:0]`` is the design revision: it counts changes of the function that
 software can see, not new layouts. Revision 0x01 is the design of Release 1.1.
@@ -392,17 +399,20 @@ Revision 0x02 mends the interrupt erratum of revision 0x01 (see the
 integration notes, "Errata"). Release 1.2 (route_05 after ECO 1) and Release
 1.3 (a new layout with lower power) both read 0x02, because their function
 and register map are the same. The integration notes say how to tell their
-views apart. ``BUSY`` is high while a solve
-runs. ``CORE_RESET`` is high while the core domain is in reset. ``RESTORED`` is
-set when the block has re-sent the configuration after a core reset.
+views apart. ``BUSY`` is high while a solve runs. ``CORE_RESET`` is high while
+the APB bank sees the core domain in reset (see `Resets`_). ``RESTORED`` is set
+when the block has re-sent the configuration after a core reset. ``BUSY``,
+``SOLVE_COUNT`` and ``DROP_COUNT`` each cross to clk_apb through a
+two-flip-flop synchronizer, so they follow the core, including their clearing
+by a core reset, within four clk_apb cycles.
 
 Power while idle: once ``BUSY`` is low, the output ports have sent the last
 beat of every solve, no write to ``TABLE_CMD`` is in progress and no
 statistics beat has arrived for 32 clk_core cycles, the core is idle. Then
 every clock gate of the core is stopped and no memory is enabled; a table
-command enables only the memory that ``TABLE_ADDR`` names, in one cycle. The
-rules, with their cycle offsets, are in the specification's "Power
-behaviour" (G1 to G5, M1 to M5).
+command enables only the memory that ``TABLE_ADDR`` names, in at most one
+cycle. The rules, with their cycle offsets, are in the specification's "Power
+behaviour" (G1 to G6, M1 to M5).
 
 Configuration and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -410,9 +420,10 @@ Configuration and commit
 Writing 1 to ``COMMIT`` copies all config registers into a committed set and
 sets ``COMMIT_PENDING``. The write completes at once. The core applies the
 committed set at the next moment when no solve is running, and
-``COMMIT_PENDING`` then clears. Applying a commit marks the codes invalid,
-discards any frame that has not started to solve, and makes the ingest wait
-for zone (0, 0).
+``COMMIT_PENDING`` then clears. When no solve runs, ``COMMIT_PENDING`` clears
+within 8 clk_apb cycles of the write. Applying a commit marks the codes
+invalid, discards any frame that has not started to solve, and makes the
+ingest wait for zone (0, 0).
 
 While ``COMMIT_PENDING`` is set, a write to a config register or to ``COMMIT``
 ends with ``apb_pslverr`` and changes nothing. The live config registers can be
@@ -431,10 +442,10 @@ Tables
 The gain and weight tables are written and read one memory word at a time
 through ``TABLE_ADDR``, ``TABLE_DATA0`` to ``TABLE_DATA3`` and ``TABLE_CMD``.
 The write to ``TABLE_CMD`` holds ``apb_pready`` low until the core has done the
-access, a few tens of clk_apb cycles at most. A read places the word in
-``TABLE_DATA0`` to ``TABLE_DATA3``. A weights word is 64 bits; a weights write
-takes bits 63:0 of the staged word, and a weights read clears ``TABLE_DATA2``
-and ``TABLE_DATA3``.
+access, at most 8 clk_apb cycles. A read places the word in ``TABLE_DATA0``
+to ``TABLE_DATA3``. A weights word is 64 bits; a weights write takes bits 63:0
+of the staged word, and a weights read clears ``TABLE_DATA2`` and
+``TABLE_DATA3``.
 
 .. list-table::
    :header-rows: 1
@@ -459,8 +470,9 @@ The block never initializes the tables. Software must load them before setting
 Error responses
 ~~~~~~~~~~~~~~~
 
-Every transfer completes with ``apb_pslverr`` high, and changes nothing, in
-these cases. All other transfers complete without error.
+Every transfer completes with ``apb_pslverr`` high in these cases, and changes
+nothing, except that a ``TABLE_CMD`` write cut by a core reset may have reached
+the memory. All other transfers complete without error.
 
 .. list-table::
    :header-rows: 1
@@ -478,11 +490,11 @@ these cases. All other transfers complete without error.
    * - Write to ``SOLVE``
      - ITERATIONS is 0
    * - Write to ``COMMIT``
-     - The core domain is in reset
+     - ``CORE_RESET`` reads 1
    * - Write to ``TABLE_CMD``
      - Value other than 1 or 2, gains BANK of 3, a solve is running, a commit
-       is pending, or the core domain is in reset (also if the core enters
-       reset while the access waits)
+       is pending, or ``CORE_RESET`` reads 1, also when it becomes 1 while the
+       access waits (such a write may or may not have reached the memory)
    * - Read of ``COMMIT`` or ``TABLE_CMD``
      - Never: they read 0
 
@@ -518,20 +530,21 @@ is four periods of the slowest clock that it reaches.
 
 A reset of one domain does not clear the others. After a reset of the APB
 domain alone, the core keeps the configuration that it applied last and goes
-on solving, while the registers read their reset values. The gain, weight and
-target memories keep their contents through every reset.
+on solving, while the registers read their reset values. A commit that the
+core has not applied when ``rst_apb_n`` falls may or may not be applied. The
+gain, weight and target memories keep their contents through every reset.
 
 No port accepts a transfer while the logic behind it is in reset, from the
 moment the reset is asserted. ``stats_ready`` is low while either the pixel or
 the core domain is in reset. ``drive_valid`` and ``pred_valid`` are low while
 the core domain is in reset, and the beats in the output buffers are lost.
-``apb_pready`` is low while the APB domain is in reset. An APB transfer that
-needs the core (``COMMIT``, ``TABLE_CMD``) ends with ``apb_pslverr`` while the
-core domain is in reset. The APB bank sees a core reset through a synchronizer,
-up to four clk_apb cycles after ``rst_core_n`` falls. A ``COMMIT`` that
-completes without error in that window is not lost, because the committed set
-is sent again when the core leaves reset. After a reset ends, each port accepts
-transfers again within 10 cycles of its clock.
+``apb_pready`` is low while the APB domain is in reset. ``COMMIT`` and
+``TABLE_CMD`` end with ``apb_pslverr`` while ``CORE_RESET`` reads 1, which is
+from up to four clk_apb cycles after ``rst_core_n`` falls until up to four
+clk_apb cycles after it rises. A ``COMMIT`` that completes without error after
+``rst_core_n`` falls and before ``CORE_RESET`` reads 1 is not lost, because the
+committed set is sent again when the core leaves reset. After a reset ends,
+each port accepts transfers again within 10 cycles of its clock.
 
 Applying the re-sent commit discards any frame that began before it, so after
 a core reset the source should start a new frame from zone (0, 0) only once
@@ -572,6 +585,14 @@ Requests that meet on one resource
    * - Pixel reset during a frame
      - The partial frame is discarded; a frame that was complete but not
        started is discarded too
+   * - Core reset during a table access
+     - The transfer ends with ``apb_pslverr`` if ``CORE_RESET`` becomes 1
+       before it completes. Such a write may or may not have reached the
+       memory, and such a read leaves ``TABLE_DATA0`` to ``TABLE_DATA3``
+       unchanged
    * - APB reset during a table access
      - The access may or may not reach the memory; the registers return to
        reset values
+   * - APB reset while a commit waits to be applied
+     - The commit is applied if it reached an idle core before the reset did,
+       and dropped otherwise; the registers return to reset values
