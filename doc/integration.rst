@@ -355,12 +355,15 @@ Notch and keep-outs
    * - Layers blocked in the notch
      - M1 to M7
 
-The notch holds no rows, pins or wires of the block, and the abstract leaves
-it free for the panel timing controller. The block's routing obstruction
-starts one row (0.27 um) inside the notch along its west and south edges, so
-that the rails along those edges stay whole. The layout has rails, vias and a
-few M2 and M3 wires in that band. The panel timing controller must keep 0.27
-um away from those two edges on M1 to M7.
+The notch holds no rows, cells, pins, rails, straps, vias or wires of the
+block. The block's routing obstruction covers it from its own edges on M1 to
+M7, the rails and straps end outside it, and the abstract's obstructions end
+at its edges, so the whole notch is free for the panel timing controller.
+Shapes of the block reach up to the notch's west and south edges, so the
+controller's shapes keep each layer's spacing from those edges, as at any
+block boundary. The floorplan check fails on any shape of the block inside
+the notch (run on the final layout in the flow), and the hand-off checks fail
+on an obstruction or a GDS shape there.
 
 SRAM models
 -----------

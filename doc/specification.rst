@@ -428,10 +428,11 @@ processes one lane a cycle, in the order of the columns:
 
 It packs the new codes into words of eight and writes them to the code set
 that the group's tag names. Every new code of a group is written within
-``8 + LANES`` cycles of the group's last product. Where a group boundary splits
-a memory word (at 12 lanes), the update keeps the previous group's codes of
-the shared word and writes the word whole, because the macros have no write
-mask.
+``8 + LANES`` cycles of the group's last product, and in the prediction pass a
+group's predicted values enter the prediction buffer within ``8 + LANES``
+cycles of its last product. Where a group boundary splits a memory word (at 12
+lanes), the update keeps the previous group's codes of the shared word and
+writes the word whole, because the macros have no write mask.
 
 Passes overlap by this latency. The next pass first reads a row at least 90
 cycles after its group starts (kernel row ``dy`` = -1 fetches row ``y``), so a
@@ -454,14 +455,19 @@ state has moved on.
 Output streams and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-During the last update pass each group's new codes enter the drive buffer (16
-beats), and during the prediction pass each group's predicted values enter the
-prediction buffer (8 beats). Each stream keeps a count of free buffer beats.
-The sequencer starts a group only when the count of the stream that the group
-feeds covers the beats that the group completes, and takes them from the count
-at that moment. Beats return to the count as they leave the port. A stalled
-sink therefore stops the solver at a group boundary, and nothing inside a group
-ever stalls.
+During the last update pass each group's new codes enter the drive buffer, and
+during the prediction pass each group's predicted values enter the prediction
+buffer. The drive buffer holds ``max(16, LANES)`` beats and the prediction
+buffer ``max(8, LANES / 2)`` (``DRIVE_BEATS`` and ``PRED_BEATS`` in
+``kanawha_ldc``), 16 and 8 at 12 lanes. A group sends ``LANES / 2`` drive beats
+or ``LANES / 4`` prediction beats, so each buffer holds at least two groups'
+beats and a sink that is always ready never stops the solver at 12, 16 or 24
+lanes. Each stream keeps a count of free buffer beats, which starts at the
+buffer's size. The sequencer starts a group only when the count of the stream
+that the group feeds covers the beats that the group completes, and takes them
+from the count at that moment. Beats return to the count as they leave the
+port. A stalled sink therefore stops the solver at a group boundary, and
+nothing inside a group ever stalls.
 
 Because a beat can hold values of two groups or two rows, a group is charged
 only for the beats that it completes. With ``v`` values a beat, ``n`` zones of
@@ -472,15 +478,15 @@ a multiple of ``v``. The charges of a frame add up to exactly its beats, so no
 credit is lost or made up on any width.
 
 Each output buffer holds its beats in three places: the output register that
-drives the port, one skid register and a store of the remaining beats (6 of
-the 8 prediction beats and 14 of the 16 drive beats). The store passes a beat
-on only while the skid register is empty, and a beat that the output register
-can't take waits in the skid register. The sink's ready therefore reaches only
-the output register, its valid flag, the skid flag and the credit return, and
-the store's registers never wait on a port input. A beat pushed into an empty
-buffer is valid at the port in the next cycle, and a sink that is always ready
-takes one beat a cycle. The buffer relies on the credit rule, since a beat
-pushed into a full buffer is lost.
+drives the port, one skid register and a store of the remaining beats (the
+buffer's size less two, 6 prediction and 14 drive beats at 12 lanes). The
+store passes a beat on only while the skid register is empty, and a beat that
+the output register can't take waits in the skid register. The sink's ready
+therefore reaches only the output register, its valid flag, the skid flag and
+the credit return, and the store's registers never wait on a port input. A
+beat pushed into an empty buffer is valid at the port in the next cycle, and a
+sink that is always ready takes one beat a cycle. The buffer relies on the
+credit rule, since a beat pushed into a full buffer is lost.
 
 Solves and frames
 -----------------
@@ -503,8 +509,9 @@ Applying it copies the committed set into the applied configuration, marks the
 codes invalid, and pulses ``frame_discard``, which drops any frame that has not
 started (it was received under the old configuration) and makes the ingest
 wait for zone (0, 0). A reset of the core or pixel domain has the same effect
-on the ingest. Only a frame received whole, from zone (0, 0), under the applied
-configuration is ever solved.
+on the ingest. After a core or pixel reset or an applied commit, only a frame
+received whole, from zone (0, 0), under the applied configuration is solved.
+After a ``frame_release`` the ingest takes beats as they come.
 
 ``RUN`` resets to 0, so after power-up no solve can start before software has
 loaded the gain and weight tables and committed ``RUN`` = 1. To change a table
@@ -576,15 +583,15 @@ that gated registers see every reset.
 A memory's gate (``u_clock_gate`` in ``ldc_sram_256x128``) opens at each edge
 at which the macro is enabled and at the edge after it. That edge lets the
 macro sample its enable low, so its read data and its pins behave at every
-edge as on a free-running clock. The gate's enable is the macro's enable, or
-its enable at the last edge (a flip-flop cleared in reset), or reset: the
-core domain's ``reset_n``, or the reset synchronizer's ``reset_gate_n``,
-which falls as soon as ``rst_core_n`` does, so that the macro sees clock
-edges from power-up on. The
-weights macro is read in nearly every solve cycle and has no gate. The clock
-pin of a 256x128 macro takes 1.345 pJ at each edge in the kit's abstract
-model, about 2.7 mW at 990 MHz (2.4 mW at 891 MHz), which is why the idle
-banks are gated.
+edge as on a free-running clock. The gate's enable is
+``enable || enable_last || !reset_n``: the macro's enable, its enable at the
+last edge (a flip-flop cleared in reset), or the core domain's synchronous
+reset. It changes only on clk_core edges, and in a core reset the macro sees
+every edge from edge 3, the first at which ``reset_n`` is low, as rule G2
+states for every gate. The weights macro is read in nearly every solve cycle
+and has no gate. The clock pin of a 256x128 macro takes 1.345 pJ at each edge
+in the kit's abstract model, about 2.7 mW at 990 MHz (2.4 mW at 891 MHz),
+which is why the idle banks are gated.
 
 Power behaviour
 ---------------
@@ -678,7 +685,9 @@ its ``ce_in`` is high at that edge; it is written when ``we_in`` is high too.
      - Table command: a table command that ends without an error, while no
        solve runs, enables the macro that ``TABLE_ADDR`` names in exactly one
        cycle, with ``we_in`` high for a write (``TABLE_CMD`` = 1) and low for a
-       read (2), and enables no other macro. A refused command enables none.
+       read (2), and enables no other macro. A command cut by a core reset
+       may enable that macro in one such cycle, and any other refused command
+       enables none.
    * - M5
      - Weights: the weights macro is read once in every group cycle and in no
        other cycle of a solve, so a solve reads it
@@ -691,7 +700,10 @@ Floorplan
 The core is an L inside a bounding box of 1.6:1. The panel timing controller
 holds a notch 40% of the width and 45% of the height at the northeast corner.
 The layout models it as a rectangular die with the notch cut out of the rows
-and blocked on every layer from M1 to M7, so the L holds 82% of the box.
+and blocked on every layer from M1 to M7 from its own edges, so the L holds
+82% of the box. The row under the notch's south edge ends at the notch's west
+edge too, since its rail on that edge would reach 9 nm into the notch, so no
+rail, strap, via or wire of the block lies in the notch.
 
 The box follows from the 52% starting utilization. With the macros' area
 ``A_m`` and the synthesized cell area ``A_c``, the L must hold
