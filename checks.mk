@@ -43,7 +43,7 @@ run_own_checks = failed=""; \
 
 own-checks:
 	mkdir -p $(CHECKS_BUILD)
-	@$(call run_own_checks,own-checks,reset-x vt-mix layer-census clock-gate clock-gate-netlist part-891-rtl part-891-netlist)
+	@$(call run_own_checks,own-checks,reset-x reset-reach lanes-spacing vt-mix layer-census clock-gate clock-gate-netlist part-891-rtl part-891-netlist)
 
 # No control output unknown after each reset, from an all-X start
 reset-x:

@@ -59,7 +59,7 @@ corner_reports = for corner in SS TT FF; do \
 	  cat $(FLOW_BUILD)/$(2)/$$corner/summary.rpt; \
 	done
 
-.PHONY: platform synth floorplan pdn place cts global_route route post_route eco final scan-shift signoff-layout flow-ci floorplan-check strap-occupancy test-floorplan-check test-check-ci test-chain-check test-layer-census
+.PHONY: platform synth floorplan pdn place cts global_route route post_route eco final scan-shift signoff-layout flow-ci floorplan-check strap-occupancy test-floorplan-check test-floorplan-notch-wire test-check-ci test-chain-check test-layer-census
 
 platform: $(PLATFORM_STAMP)
 synth: $(SYNTH_STAMP)
@@ -179,15 +179,28 @@ floorplan-check: $(PLACE_STAMP)
 strap-occupancy: $(PDN_STAMP)
 	export CHECK_ODB=$(FLOW_BUILD)/pdn.odb; $(call run_openroad,scripts/strap_occupancy.tcl,$(FLOW_BUILD)/pdn/strap_occupancy.rpt)
 
-# The check must fail on a floorplan with a mirrored macro and a pin on the notch edge
-test-floorplan-check: $(FLOORPLAN_STAMP)
+# The check must fail on a floorplan with a mirrored macro, a pin on the notch edge, an obstruction inside the
+# notch edges and a rail in the notch
+test-floorplan-check: $(PDN_STAMP)
 	mkdir -p $(FLOW_BUILD)/tests
 	$(call run_openroad,tests/cases/floorplan_bad.tcl,$(FLOW_BUILD)/tests/floorplan_bad_edit.log)
 	! CHECK_ODB=$(FLOW_BUILD)/tests/floorplan_bad.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/tests/floorplan_bad.log 2>&1
 	grep -E '^MISS' $(FLOW_BUILD)/tests/floorplan_bad.log
 	grep -q '^MISS  notch_pins' $(FLOW_BUILD)/tests/floorplan_bad.log
 	grep -q '^MISS  macro 11' $(FLOW_BUILD)/tests/floorplan_bad.log
+	grep -q '^MISS  notch_layers .*M3' $(FLOW_BUILD)/tests/floorplan_bad.log
+	grep -q '^MISS  notch_rails  *1 of ' $(FLOW_BUILD)/tests/floorplan_bad.log
 	@echo "test-floorplan-check: the check failed on the bad floorplan as expected"
+
+# On the routed layout, the check must fail on a signal wire in the notch
+test-floorplan-notch-wire: $(FINISH_STAMP)
+	mkdir -p $(FLOW_BUILD)/tests
+	export BAD_SOURCE_ODB=$(FLOW_BUILD)/final.odb BAD_ODB=$(FLOW_BUILD)/tests/notch_wire_bad.odb; \
+	  $(call run_openroad,tests/cases/notch_wire_bad.tcl,$(FLOW_BUILD)/tests/notch_wire_bad_edit.log)
+	! CHECK_ODB=$(FLOW_BUILD)/tests/notch_wire_bad.odb CHECK_ROUTED=1 $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/tests/notch_wire_bad.log 2>&1
+	grep -E '^MISS' $(FLOW_BUILD)/tests/notch_wire_bad.log
+	grep -q '^MISS  notch_wires  *1 routed shapes reach into the notch .*notch_wire_probe M3' $(FLOW_BUILD)/tests/notch_wire_bad.log
+	@echo "test-floorplan-notch-wire: the check failed on a routed wire in the notch as expected"
 
 # The chain check must fail on chains that are too long, mix clocks, reach no output or end on a synchronizer
 test-chain-check: $(GLOBAL_PLACE_STAMP)

@@ -39,8 +39,12 @@ module ldc_stream_buffer #(
   logic                    store_push;
 
   // Drop valid at once when the core enters reset
+  // The transfer leaves out the asynchronous reset gate, so that no register
+  // samples it; a beat taken inside the buffer while the port shows valid low
+  // is one of the beats that the reset loses, and reset_n clears the buffer
+  // two edges later.
   assign out_valid = head_valid && reset_gate_n;
-  assign transfer = out_valid && out_ready;
+  assign transfer = head_valid && out_ready;
   assign head_open = !head_valid || transfer;
 
   // Feed the output stage from the store, or straight from the input when the store is empty

@@ -96,8 +96,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
 verdict [expr {[llength $unblocked] == 0}] notch_layers "layers not obstructed from the notch edges: [expr {[llength $unblocked] ? $unblocked : {none}}]"
 
 # No rail, strap, via or routed wire of the block inside the notch
-# Special wires are read box by box, and each signal wire whose bounding box reaches the notch shape by shape
-# (metal of segments, patches and vias).
+# Special wires are read box by box, and every signal wire shape by shape (metal of segments, patches and vias).
 source $root/flow/common/eco_route.tcl
 set special {}
 set special_count 0
@@ -120,14 +119,6 @@ foreach net [$block getNets] {
     continue
   }
   incr nets_read
-  set bbox [$wire getBBox]
-  if {$bbox eq "" || $bbox eq "NULL"} {
-    continue
-  }
-  lassign $bbox box_lx box_ly box_ux box_uy
-  if {!($box_lx < $notch_ux && $box_ux > $notch_lx && $box_ly < $notch_uy && $box_uy > $notch_ly)} {
-    continue
-  }
   foreach rectangle [wire_rectangles $wire] {
     lassign $rectangle layer_name lx ly ux uy
     incr wired_count
