@@ -7,7 +7,9 @@ plan as first written, the fix that the specification now carries, and the
 bench run (``+test=NAME``) or flow run that shows it. Severity S marks a case
 that gives wrong output, a hang or a failed target, and M one that costs
 margin or throughput. R20 is a defect of the RTL that was found after Release
-1.1 and is mended by ECO 1 (revision 0x02).
+1.1 and is mended by ECO 1 (revision 0x02). R21 to R23 are defects of the
+design and layout that were found after Release 2.0 and are mended in Release
+2.1.
 
 .. list-table::
    :header-rows: 1
@@ -145,8 +147,11 @@ margin or throughput. R20 is a defect of the RTL that was found after Release
      - An asynchronously asserted reset reaching synchronous-reset logic near a
        clock edge could corrupt a retained table word.
      - Two more flip-flops after each reset synchronizer give the synchronous
-       reset; the direct output only gates handshake outputs.
-     - ``reset_table``; timing of the reset pipeline in the sign-off run
+       reset; the direct output only gates handshake outputs, and no register,
+       clock-gate enable or macro pin samples it.
+     - ``reset_table``; timing of the reset pipeline in the sign-off run;
+       ``make reset-reach`` traces the reset ports and each synchronizer's
+       direct output through the synthesized netlist
    * - R18
      - S
      - The commit re-sent after a core reset came from the live registers,
@@ -178,3 +183,34 @@ margin or throughput. R20 is a defect of the RTL that was found after Release
      - ``reset_sweep`` (a core reset at 24 phases 0.83 ns apart over two
        clk_apb periods, one to three stray beats around the release,
        ``DROPPED``, ``SOLVE_DONE`` and ``irq`` checked against both counts)
+   * - R21
+     - S
+     - ``rst_core_n`` falls within the setup and hold window of a memory clock
+       gate's enable at the edge that launches a gains write: the gate's
+       enable held ``!reset_gate_n``, so the gate could pass a late or short
+       edge that writes another word of a retained memory. The output
+       buffers' registers also sampled the gated valid.
+     - The memory gate's enable is ``enable || enable_last || !reset_n``, and
+       the buffers' transfer is ``head_valid && out_ready``, so the direct
+       output reaches only the four handshake outputs.
+     - ``make reset-reach`` (fails on Release 2.0's netlist at the twelve
+       gates' ENA pins and 102 register D pins); ``make clock-gate``
+   * - R22
+     - M
+     - The routing obstruction started 0.27 um inside the notch, and rails,
+       vias and a few M2 and M3 wires of the block lay in that band.
+     - The obstruction covers the notch from its edges on every layer, and
+       the row under its south edge ends at its west edge, so every rail and
+       strap ends outside it.
+     - The floorplan check's notch items on the final layout (fail on Release
+       2.0's layout); ``make test-floorplan-check``,
+       ``make test-floorplan-notch-wire``
+   * - R23
+     - M
+     - At 24 lanes with always-ready sinks, the groups of the last update and
+       prediction passes started 257 and 254 cycles apart instead of 225,
+       because the output buffers and credits held 16 and 8 beats.
+     - The buffers and credits hold ``max(16, LANES)`` and
+       ``max(8, LANES / 2)`` beats, two groups' beats.
+     - ``make lanes-spacing`` at 24 and 16 lanes;
+       ``make test-lanes-spacing``

@@ -778,6 +778,19 @@ Tolerances and limits
 * The model and the bench take ``LANES`` = 12, the value of this release. The
   bench cannot read the parameter from the design, so a build with another
   value fails it.
+* Other lane counts: ``make lanes-spacing`` builds the RTL at 24 and 16 lanes
+  with an own bench (``tests/lanes``), a 48 x 2 panel, one iteration and
+  always-ready sinks, and fails unless groups start 225 cycles apart and
+  passes of ``H * ceil(W / LANES) * 225`` cycles follow with no gap. It judges
+  timing and beat counts only, not values: the tables are not loaded. With one
+  iteration it runs no update pass that charges no credits, and it runs one
+  panel at one period. It reads the sequencer's group signals by name, so a
+  rename stops its build.
+* ``make reset-reach`` applies the functional mode's constants
+  (``scan_mode``, ``scan_en`` at 0) gate by gate, so a bypass that synthesis
+  spread over several gates would show as a miss, never as a pass. It lets
+  any gate stage reach any of the four handshake outputs, and it reads the
+  synthesized netlist, not the final one.
 * The gate-level runs, the four-state reset simulation and the scan shift
   simulation are separate checks.
 * The bench counts a core edge that falls in the same simulation time step
