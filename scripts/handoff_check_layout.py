@@ -67,12 +67,12 @@ def check_lef(path, tech, outline, ports):
         miss(f"{len(missing)} ports without a pin label in the LEF, first {missing[0]}")
     step(f"LEF has {len(labels)} pin labels for {len(ports)} ports")
 
-    # Check the notch for obstructions past the routing keep-out
-    keepout = db.Box(*outline["routing_keepout"], x1, y1).transformed(db.ICplxTrans(scale))
+    # Check the notch for obstructions and pins
+    notch_box = db.Box(*outline["notch"], x1, y1).transformed(db.ICplxTrans(scale))
     for index in layout.layer_indexes():
         name = layout.get_info(index).name
         if name.endswith(".OBS") or name.endswith(".PIN"):
-            inside = db.Region(cell.begin_shapes_rec(index)) & db.Region(keepout)
+            inside = db.Region(cell.begin_shapes_rec(index)) & db.Region(notch_box)
             if not inside.is_empty():
                 miss(f"{name} has shapes in the notch: {inside.bbox()}")
 
@@ -91,16 +91,16 @@ def check_gds(path, outline):
         miss(f"GDS extent {box.width():.3f} x {box.height():.3f} um, expected the die {(x1 - x0) / dbu:.3f} x {(y1 - y0) / dbu:.3f} um")
     step(f"GDS top cell {top.name}, {box.width():.3f} x {box.height():.3f} um, {len(layout.layer_indexes())} layers, {layout.cells()} cells")
 
-    # Find shapes in the notch past the routing keep-out, leaving out the die boundary
-    keepout_x, keepout_y = outline["routing_keepout"]
-    keepout = db.DBox(keepout_x / dbu, keepout_y / dbu, x1 / dbu, y1 / dbu).to_itype(layout.dbu)
+    # Find shapes in the notch, leaving out the die boundary
+    notch_x, notch_y = outline["notch"]
+    notch_box = db.DBox(notch_x / dbu, notch_y / dbu, x1 / dbu, y1 / dbu).to_itype(layout.dbu)
     empty = 0
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        inside = db.Region(top.begin_shapes_rec_touching(index, keepout)) & db.Region(keepout)
+        inside = db.Region(top.begin_shapes_rec_touching(index, notch_box)) & db.Region(notch_box)
         if inside.is_empty():
             empty += 1
-        elif inside.area() < keepout.area():
+        elif inside.area() < notch_box.area():
             miss(f"GDS layer {info} has {inside.count()} shapes in the notch")
     step(f"GDS notch: {empty} of {len(layout.layer_indexes())} layers empty, the others cover it whole (die boundary)")
 

@@ -24,7 +24,7 @@ def read_outline(path):
             words = line.split()
             if words:
                 values[words[0]] = [int(word) for word in words[1:]]
-    for key in ("dbu", "die", "notch", "routing_keepout"):
+    for key in ("dbu", "die", "notch"):
         if key not in values:
             fail(f"{path} has no '{key}' line")
     return values
@@ -65,9 +65,7 @@ def main():
         fail("the abstract has no OBS section")
     die_rect = "RECT  " + " ".join(microns(value, dbu) for value in die) + " ;"
 
-    # Cut the notch out of each whole-die obstruction
-    # Routing layers keep the band between the notch edge and the flow's routing obstruction,
-    # because rails, vias and a few wires of the layout lie in it.
+    # Cut the notch out of each whole-die obstruction, from the notch edges on every layer
     obstructions = []
     layer = None
     layers = []
@@ -78,8 +76,7 @@ def main():
             layers.append(layer)
             obstructions.append(line)
         elif line.strip() == die_rect:
-            corner = outline["routing_keepout"] if ROUTING_LAYER.match(layer) else outline["notch"]
-            for rectangle in l_rectangles(corner, die, dbu):
+            for rectangle in l_rectangles(outline["notch"], die, dbu):
                 obstructions.append(f"      RECT  {rectangle} ;")
         else:
             fail(f"unexpected obstruction line '{line.strip()}' on {layer}: expected the whole die")
@@ -104,16 +101,13 @@ def main():
     # Prepend the header
     notch_width = microns(x_high - notch_x, dbu)
     notch_height = microns(y_high - notch_y, dbu)
-    band_x = microns(outline["routing_keepout"][0] - notch_x, dbu)
-    band_y = microns(outline["routing_keepout"][1] - notch_y, dbu)
     header = [
         "# Kanawha-LDC abstract",
         "#",
         f"# OpenROAD's write_abstract_lef -bloat_occupied_layers wrote it from {args.source}, and",
         "# scripts/handoff_lef.py cut the northeast notch",
         f"# ({notch_width} x {notch_height} um) out of every obstruction and drew the L outline on the OVERLAP layer.",
-        f"# On {routing[0]} to {routing[-1]} the obstructions reach {band_x} um past the west and {band_y} um past the south",
-        "# edge of the notch, where rails and vias along those edges lie.",
+        f"# On {routing[0]} to {routing[-1]} the obstructions end at the notch edges, and no shape of the block lies in the notch.",
         "# The kit's technology LEF has no OVERLAP layer, so this file defines it. OpenROAD ignores a",
         "# layer defined in a cell library and warns once (ODB-0176) that OVERLAP is undefined when it",
         "# reads the outline, and keeps every other shape. KLayout takes the L as the cell's outline.",

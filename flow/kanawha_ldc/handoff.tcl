@@ -28,7 +28,7 @@ puts "handoff: wrote $design.spef"
 write_abstract_lef -bloat_occupied_layers $work_dir/$design.abstract.lef
 puts "handoff: wrote the abstract"
 
-# Find the notch and the corner of its routing obstructions
+# Find the notch, and check that its routing obstructions start at its edges
 set die [$block getDieArea]
 set notch {}
 foreach blockage [$block getBlockages] {
@@ -40,14 +40,17 @@ foreach blockage [$block getBlockages] {
 if {$notch eq ""} {
   error "handoff: no notch blockage at the northeast corner of the die"
 }
-set obstruction_corner {}
+set obstructed {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
-    set obstruction_corner [list [$box xMin] [$box yMin]]
+    if {[$box xMin] != [lindex $notch 0] || [$box yMin] != [lindex $notch 1]} {
+      error "handoff: the routing obstruction on [[$box getTechLayer] getName] starts at [$box xMin] [$box yMin], not at the notch corner [join $notch]"
+    }
+    lappend obstructed [[$box getTechLayer] getName]
   }
 }
-if {$obstruction_corner eq ""} {
+if {$obstructed eq ""} {
   error "handoff: no routing obstruction in the notch"
 }
 
@@ -56,6 +59,5 @@ set outline [open $work_dir/outline.txt w]
 puts $outline "dbu [$block getDbUnitsPerMicron]"
 puts $outline "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 puts $outline "notch [join $notch]"
-puts $outline "routing_keepout [join $obstruction_corner]"
 close $outline
-puts "handoff: die [$die xMax] x [$die yMax], notch from $notch, routing keep-out from $obstruction_corner (database units)"
+puts "handoff: die [$die xMax] x [$die yMax], notch from $notch (database units), obstructed from its edges on [lsort $obstructed]"

@@ -21,7 +21,6 @@ foreach line [split [read $outline] \n] {
 close $outline
 lassign $geometry(die) die_x0 die_y0 die_x1 die_y1
 lassign $geometry(notch) notch_x notch_y
-lassign $geometry(routing_keepout) keepout_x keepout_y
 
 # Read the ports of the netlist
 set ports {}
@@ -120,7 +119,7 @@ set blocked {}
 foreach obstruction [$master getObstructions] {
   set layer [[$obstruction getTechLayer] getName]
   dict set blocked $layer 1
-  if {[$obstruction xMax] > $keepout_x && [$obstruction yMax] > $keepout_y} {
+  if {[$obstruction xMax] > $notch_x && [$obstruction yMax] > $notch_y} {
     miss "obstruction on $layer at [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax] reaches into the notch"
   }
 }
