@@ -59,4 +59,4 @@ signoff: signoff-layout power-sources
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-test: model-test check-period test-check-period test-reset-phase lint-implicit test-lint-implicit test-scan-gates-cases function clock-gate test-power-rules flow-ci early reset-x test-reset-x test-vt-mix test-strap-occupancy test-clock-gate-netlist reset-reach test-reset-reach lanes-spacing test-lanes-spacing
+test: model-test check-period test-check-period test-reset-phase lint-implicit test-lint-implicit test-scan-gates-cases function clock-gate test-power-rules flow-ci early reset-x test-reset-x test-vt-mix test-strap-occupancy test-clock-gate-netlist reset-reach test-reset-reach lanes-spacing test-lanes-spacing test-handoff-notch

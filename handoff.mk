@@ -15,7 +15,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/kanawha_ldc.,gds v lvs.v lef spef fu
 handoff_run = $(HANDOFF_ENV) $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1 || (tail -20 $(HANDOFF_LOGS)/$(2).log; exit 1); \
   grep -E '^handoff' $(HANDOFF_LOGS)/$(2).log
 
-.PHONY: handoff handoff-views handoff-lef handoff-sdc handoff-liberty handoff-reports handoff-check test-handoff \
+.PHONY: handoff handoff-views handoff-lef handoff-sdc handoff-liberty handoff-reports handoff-check test-handoff test-handoff-notch \
   handoff-pins pin-table-release test-pin-table
 
 # Build every view, read each back, and fail on a missing or empty view
@@ -78,7 +78,7 @@ handoff-check: handoff-lef handoff-pins handoff-liberty handoff-reports
 	done
 	cat $(HANDOFF_DIR)/reports/liberty_comparison.rpt
 
-# The abstract check must fail on a LEF with a pin removed. It reads the views that make handoff built and
+# The abstract check must fail on a LEF with a pin removed and on one with an obstruction in the notch. It reads the views that make handoff built and
 # rebuilds none, since rebuilding the LEF would first delete every other view.
 test-handoff:
 	@for view in $(HANDOFF_DIR)/kanawha_ldc.lef $(HANDOFF_DIR)/kanawha_ldc.v $(HANDOFF_WORK)/outline.txt; do \
@@ -90,7 +90,25 @@ test-handoff:
 	  HANDOFF_OUTLINE=$(HANDOFF_WORK)/outline.txt $(OPENROAD) flow/kanawha_ldc/handoff_check_lef.tcl > $(HANDOFF_DIR)/tests/handoff_lef_bad.log 2>&1
 	grep -E '^handoff_check_lef: (MISS|FAIL)' $(HANDOFF_DIR)/tests/handoff_lef_bad.log
 	grep -q '^handoff_check_lef: MISS pin drive_data\[5\] is missing from the LEF' $(HANDOFF_DIR)/tests/handoff_lef_bad.log
-	@echo "test-handoff: the abstract check failed on a LEF without drive_data[5], as expected"
+	python3 tests/cases/handoff_lef_notch_bad.py $(HANDOFF_DIR)/kanawha_ldc.lef $(HANDOFF_DIR)/tests/handoff_lef_notch_bad.lef
+	! $(HANDOFF_ENV) HANDOFF_LEF=$(HANDOFF_DIR)/tests/handoff_lef_notch_bad.lef HANDOFF_NETLIST=$(HANDOFF_DIR)/kanawha_ldc.v \
+	  HANDOFF_OUTLINE=$(HANDOFF_WORK)/outline.txt $(OPENROAD) flow/kanawha_ldc/handoff_check_lef.tcl > $(HANDOFF_DIR)/tests/handoff_lef_notch_bad.log 2>&1
+	grep -E '^handoff_check_lef: (MISS|FAIL)' $(HANDOFF_DIR)/tests/handoff_lef_notch_bad.log
+	grep -q '^handoff_check_lef: MISS obstruction on M3 .* reaches into the notch' $(HANDOFF_DIR)/tests/handoff_lef_notch_bad.log
+	@echo "test-handoff: the abstract check failed on a LEF without drive_data[5] and on one with an M3 obstruction in the notch, as expected"
+
+# The hand-off must stop on a layout whose notch obstruction starts inside the notch: the floorplan check's
+# bad case, whose M3 obstruction starts 0.27 um in, stands as the final database
+HANDOFF_NOTCH_TEST := $(FLOW_BUILD)/tests/handoff_notch
+test-handoff-notch: test-floorplan-check
+	rm -rf $(HANDOFF_NOTCH_TEST)
+	mkdir -p $(HANDOFF_NOTCH_TEST)/views
+	cp $(FLOW_BUILD)/tests/floorplan_bad.odb $(HANDOFF_NOTCH_TEST)/final.odb
+	! FLOW_BUILD_DIR=$(HANDOFF_NOTCH_TEST) FLOW_THREADS=1 HANDOFF_DIR=$(HANDOFF_NOTCH_TEST)/views $(OPENROAD) flow/kanawha_ldc/handoff.tcl \
+	  > $(HANDOFF_NOTCH_TEST)/handoff.log 2>&1
+	grep -E 'handoff: the routing obstruction on M3 starts at .* not at the notch corner' $(HANDOFF_NOTCH_TEST)/handoff.log
+	@if ls $(HANDOFF_NOTCH_TEST)/views/kanawha_ldc.* > /dev/null 2>&1; then echo "test-handoff-notch: views were written"; exit 1; fi
+	@echo "test-handoff-notch: the hand-off stopped on an obstruction inside the notch before writing a view, as expected"
 
 # Write the pin table again from Release 1.2's LEF, given as RELEASE_LEF, and compare that LEF with it
 pin-table-release:

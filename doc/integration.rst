@@ -10,13 +10,17 @@ points on a 30 um pitch. These notes tell you what you need to place, power,
 time and test the block in the chip. The behaviour at the ports is specified
 in ``doc/interface.rst``.
 
-The figures here come from Release 2.0's release run (signoff_09,
-``runs/release_2.0.rst``) unless a row names another run. Release 2.0 is the
-990 MHz speed grade: the design of Release 1.3, built again from commit
-06a3c8a in a clean clone with clk_core at 1.010 ns, and it serves the 891 MHz
-part at 1.122 ns from the same views ("Clocks"). Its pins, pin order and
-outline are Release 1.2's, which the hand-off's pin compare checks against a
-table of Release 1.2's LEF. Release 1.3 (commit 03351f5) was a new layout of
+The figures here come from Release 2.1's release run (signoff_10,
+``runs/release_2.1.rst``) unless a row names another run. Release 2.1 is a
+new layout at 990 MHz (1.010 ns), built from commit 4e63183 in a clean
+clone, and it serves the 891 MHz part at 1.122 ns from the same views
+("Clocks"). It mends three faults of Release 2.0 ("Errata"): the memory
+clock gates' enables and the output buffers' registers no longer take the
+asynchronous reset gate, the notch holds no shape of the block, and the
+output buffers follow ``LANES``. Its pins, pin order and outline are Release
+1.2's, which the hand-off's pin compare checks against a table of Release
+1.2's LEF. Release 2.0 (commit 06a3c8a) was the 990 MHz speed grade of
+Release 1.3's design, and Release 1.3 (commit 03351f5) a new layout of
 Release 1.2's design with memory clock gates, signed off at 891 MHz.
 
 Release 1.2 was the route_05 layout after ECO 1 (revision 0x02, "Errata"
@@ -138,9 +142,9 @@ constraints bound each direction to one core period (1.010 ns) with no hold
 check. You need no constraint between the clocks at the chip level beyond
 declaring them asynchronous.
 
-The clocks are propagated. In Release 2.0 the clk_core registers arrive
-362.5 to 417.3 ps after the clk_core pin at SS, with a mean of 379.9 ps at SS,
-285.1 ps at TT and 232.5 ps at FF (the flow's final reports). The twelve
+The clocks are propagated. In Release 2.1 the clk_core registers arrive
+359.4 to 417.0 ps after the clk_core pin at SS, with a mean of 379.0 ps at SS,
+282.0 ps at TT and 228.2 ps at FF (the flow's final reports and signoff_10). The twelve
 gated memories take their clock from an ICGx8DC beside a register leaf, as
 the other memories do from a buffer. The Liberty models of
 the hand-off carry each tree's latency on the clock pin.
@@ -229,7 +233,7 @@ flow writes it to ``build/flow/kanawha_ldc/scan_chains.txt``.
 
    * - Chains
      - Clock
-     - Flip-flops a chain (Release 2.0)
+     - Flip-flops a chain (Release 2.1)
      - Input
      - Output
    * - 0 and 1
@@ -248,11 +252,11 @@ flow writes it to ``build/flow/kanawha_ldc/scan_chains.txt``.
      - scan_in[15]
      - scan_out[15]
 
-The Release 2.0 layout holds 7,107 scan flip-flops, as Release 1.3's, twelve
+The Release 2.1 layout holds 7,107 scan flip-flops, as Release 1.3's, twelve
 more than route_05's (the memory gates' enable registers), with its chains
 reordered along the clock leaves (``runs/scan_hold_01.rst``). ``make
 scan-shift`` shifts a pattern through each of the 16 chains and counts every
-clock gate's pulses while ``scan_en`` is high (``runs/release_2.0.rst``).
+clock gate's pulses while ``scan_en`` is high (``runs/release_2.1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -313,9 +317,10 @@ VDD and 54 VSS feed points, and its straps take 12.27% of the M6 tracks and
 
 Each 256x128 macro is budgeted at 3.5 mW and the 256x64 at 2.5 mW, 44.5 mW in
 all. These figures are estimates on abstract models. The whole block draws
-73.58 mW on the bench workload's solve window at TT at 990 MHz in Release 2.0
-(51.36 mW of it in the macros, 44.5 mW of that the fixed figure), against
-70.94 mW at 891 MHz for Release 1.3 and 97.56 mW for Release 1.2; the
+73.54 mW on the bench workload's solve window at TT at 990 MHz in Release 2.1
+(51.35 mW of it in the macros, 44.5 mW of that the fixed figure), against
+73.58 mW for Release 2.0, 70.94 mW at 891 MHz for Release 1.3 and 97.56 mW
+for Release 1.2; the
 specification's budget is 92.0 mW, at 990 MHz. It is an
 estimate too, because the macros' power rests on their typical view. The
 gain is in the macros' clock pins, which the twelve memory gates stop
@@ -326,9 +331,9 @@ may be smaller. The trial layout route_07 drew 70.849 mW
 static drop on each rail of the block, measured from the feed points. Your
 chip-level drop adds to it, so you must budget the two together.
 
-In signoff_09 (Release 2.0) the worst static drop is 1.96% (13.7 mV) on VDD,
-at the weight table, and 1.64% (11.5 mV) on VSS, at a clock leaf buffer above
-the codes macros (``runs/ir_01.rst`` for the grid's trials).
+In signoff_10 (Release 2.1) the worst static drop is 2.01% (14.1 mV) on VDD,
+at the weight table, and 1.60% (11.2 mV) on VSS, at a clock buffer of the
+window loader at the notch's south edge (``runs/ir_01.rst`` for the grid's trials).
 
 While the block is idle (``BUSY`` low, no table command, no statistics beat
 for 32 clk_core cycles) no macro is enabled and the 17 clock gates of the
@@ -458,35 +463,39 @@ so you must apply the chip's own. Time them with propagated clocks, because
 the clock pins carry the tree latency. Every arc through a macro is an
 estimate.
 
-On the Release 2.0 views, ``make handoff`` took 6 minutes on two threads. The
-LEF read back with 288 of 288 ports on an outer edge of the L, and its 290
-pins equal those of Release 1.2's table. The netlist, SPEF and function
-constraints timed with +40.4 ps of setup slack and +20.4 ps of hold slack at
-SS at 1.010 ns, and the shift constraints with +493.8 ps and +28.2 ps. Each
+On the Release 2.1 views, ``make handoff`` took 7 minutes on two threads. The
+LEF read back with 288 of 288 ports on an outer edge of the L, its 290 pins
+equal those of Release 1.2's table, and its obstructions on M1 to M7 end at
+the notch edges; the GDS has no shape in the notch on 35 of its 36 layers,
+and the die boundary covers it on the last. The netlist, SPEF and function
+constraints timed with +44.7 ps of setup slack and +22.3 ps of hold slack at
+SS at 1.010 ns, and the shift constraints with +430.1 ps and +31.8 ps. Each
 Liberty model is written in a session of its own. The SS model matched the
-flat layout without derates to 0.00 ps on the setup time of
-``stats_data[41]`` (59.93 ps rise, 66.96 ps fall), and it lies 10.64 and
-11.26 ps below the flat figure with 5% derates, which you must add. The
-census found no shape on M8, M9, V7, V8 or V9 (``runs/release_2.0.rst``).
+flat layout without derates to within 0.01 ps on the setup time of
+``stats_data[45]`` (70.85 ps rise, 55.28 ps fall), and it lies 11.66 and
+11.14 ps below the flat figure with 5% derates, which you must add. The
+census found no shape on M8, M9, V7, V8 or V9 (``runs/release_2.1.rst``).
 
 The views carry clk_core at 1.010 ns. For the 891 MHz part, time them with
 clk_core at 1.122 ns and the one-period bounds of the crossings and resets at
 1.122 ns; ``make part-891-timing`` does so on the flat netlist and SPEF and
-read +152.4 ps setup and +20.4 ps hold at SS, and +290.5 ps and +10.0 ps at
+read +156.7 ps setup and +22.3 ps hold at SS, and +305.2 ps and +6.7 ps at
 FF.
 
 Errata
 ------
 
 Read ``ID[7:0]`` to tell the design revisions apart (``doc/interface.rst``,
-"Register map"). Releases 1.2, 1.3 and 2.0 all read 0x02: they differ in
-layout, speed and power, not in function. Tell Release 1.2's views from the
-later ones by the twelve memory clock gates, which only Releases 1.3 and 2.0
-have (cells ``u_gains_bank0.u_clock_gate.u_cell`` and so on), and Release
-2.0's from 1.3's by the clk_core period of the standalone constraints (1010
-against 1122 ps). The release records list the SHA-256 of each view
-(``runs/release_1.2.rst``, ``runs/release_1.3.rst``,
-``runs/release_2.0.rst``). The reset cases that the bench fails at some core
+"Register map"). Releases 1.2, 1.3, 2.0 and 2.1 all read 0x02: at 12 lanes
+they differ in layout, speed, power and the faults below, not in function
+that software can see. Tell Release 1.2's views from the later ones by the
+twelve memory clock gates, which only Releases 1.3 to 2.1 have (cells
+``u_gains_bank0.u_clock_gate.u_cell`` and so on), Release 2.0's and 2.1's
+from 1.3's by the clk_core period of the standalone constraints (1010
+against 1122 ps), and Release 2.1's from 2.0's by the LEF's notch: only
+Release 2.1's obstructions end at the notch edges. The release records list
+the SHA-256 of each view (``runs/release_1.2.rst``, ``runs/release_1.3.rst``,
+``runs/release_2.0.rst``, ``runs/release_2.1.rst``). The reset cases that the bench fails at some core
 periods (``runs/reset_phase_01.rst``) are orderings inside the bench's time
 steps, not errata.
 
@@ -508,15 +517,46 @@ steps, not errata.
        ``DROP_COUNT`` and treat any value other than zero as a ``DROPPED``
        event.
    * - 0x02 (ECO 1)
-     - None known. ECO 1 holds the APB bank's copies of both counts at zero
-       while the core is in reset, so the first comparison after the reset
-       sees every change.
+     - None known in function. ECO 1 holds the APB bank's copies of both
+       counts at zero while the core is in reset, so the first comparison
+       after the reset sees every change. The layouts below have faults of
+       their own.
      - None needed.
+
+Faults of a layout, by release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Release
+     - Fault
+     - Workaround
+   * - 1.3 and 2.0
+     - The clock gate of each targets, gains and codes memory opens on the
+       core reset synchronizer's asynchronous output. A ``rst_core_n`` fall
+       within the gate's setup and hold window at the clk_core edge that
+       launches a ``TABLE_CMD`` write can give the macro a late or short
+       edge and write another word of that gains bank (review case R21).
+     - After a ``TABLE_CMD`` write that a core reset cut (it ends with
+       ``apb_pslverr``), load the gains table again. Fixed in Release 2.1.
+   * - 2.0 and earlier
+     - The routing obstruction starts 0.27 um inside the notch on M1 to M7,
+       and rails, vias and a few M2 and M3 wires of the block lie in that
+       band (review case R22).
+     - Keep the panel timing controller's shapes 0.27 um from the notch's
+       west and south edges. Fixed in Release 2.1.
+   * - All, at 24 lanes
+     - Built with ``LANES`` = 24, the solver waits 32 or 29 cycles between
+       the groups of the last update and prediction passes even with ready
+       sinks (review case R23). The releases are built at 12 lanes, where
+       this does not occur.
+     - None needed at 12 lanes. Fixed in Release 2.1's RTL.
 
 Open items
 ----------
 
-None. ``signoff/pending`` is absent, and Release 2.0's sign-off run
-signoff_09 ends in SIGNOFF PASS. The macros are abstract views with typical-only Liberty, so the timing of paths
+None. ``signoff/pending`` is absent, and Release 2.1's sign-off run
+signoff_10 ends in SIGNOFF PASS. The macros are abstract views with typical-only Liberty, so the timing of paths
 through them, their power and the IR drop are estimates
 (``doc/signoff.rst``).

@@ -579,37 +579,41 @@ Mutants and coverage
      - Survivors or misses
      - Run
    * - Mutants over all modules
+     - 27 of 30
      - 26 of 30
-     - 26 of 30
-     - 7, 11, 25, 28
-     - Run ``function_fix2`` on the RTL of Release 1.3 (``runs/power_02.rst``);
-       Release 1.2 (signoff_05): 26 of 30 (7, 17, 25, 28); 25 of 30 (7, 14,
-       17, 25, 28) before the memory monitor, in ``runs/signoff_04.rst``
+     - 7, 25, 28
+     - signoff_10 on the RTL of Release 2.1 (``runs/release_2.1.rst``);
+       Releases 1.3 and 2.0: 26 of 30 (7, 11, 25, 28); Release 1.2
+       (signoff_05): 26 of 30 (7, 17, 25, 28); 25 of 30 (7, 14, 17, 25, 28)
+       before the memory monitor, in ``runs/signoff_04.rst``
    * - Mutants in control logic
-     - 19 of 20
+     - 18 of 20
      - 14 of 20
-     - 109
-     - Same runs
+     - 108, 109
+     - signoff_10; Releases 1.3 and 2.0: 19 of 20 (109)
    * - Lines
-     - 962 of 962
+     - 981 of 981
      - 90%
      - None
-     - Sign-off run of ``runs/signoff_02.rst``
+     - signoff_10
    * - Branches
-     - 359 of 359
+     - 370 of 370
      - 90%
      - None
-     - Sign-off run of ``runs/signoff_02.rst``
+     - signoff_10
 
 The survivors change nothing that a port can show, under any input. Mutant
 14 survived until the bench judged the memory enables (rule M1 catches it,
-see "Power behaviour"). Mutant 7 breaks rules G1 and G2 and mutant 11 rule
-G6, which the clock-gate check catches on the same kind of change
-(``gate_reset_inverted``, ``memory_gate_open``), but the sign-off command
-does not run that check, so they still count as survivors. The memory gates
-of Release 1.3 changed the draw: Release 1.2's survivor 17 (the SE pin of the
-gate of lanes 8 to 11 tied to 1) is another change in it, and is caught. The
-change column gives each mutant exactly as the sign-off command draws it.
+see "Power behaviour"). Mutant 7 breaks rules G1 and G2, which the
+clock-gate check catches on the same kind of change (``gate_reset_inverted``),
+but the sign-off command does not run that check, so it still counts as a
+survivor. The draw follows the RTL. The memory gates of Release 1.3 changed
+it: Release 1.2's survivor 17 (the SE pin of the gate of lanes 8 to 11 tied
+to 1) is another change in it, and is caught. Release 2.1's memory gate
+enable and buffer transfer changed it again: mutant 11 of Releases 1.3 and
+2.0 stuck the removed ``!reset_gate_n`` term, Releases 1.3 and 2.0's control
+survivor 109 is now drawn as 108, and 109 is a new change. The change column
+gives each mutant exactly as the sign-off command draws it.
 
 .. list-table::
    :header-rows: 1
@@ -630,14 +634,14 @@ change column gives each mutant exactly as the sign-off command draws it.
        not name.
      - Survives in the sign-off run. The clock-gate check fails on it (G2 in
        reset, G1 when idle)
-   * - 11
+   * - 11 (Releases 1.3 and 2.0)
      - ``!reset_gate_n`` stuck at 1 in the enable of the memory gate of
        ``u_codes_set1_bank1``, so that macro's clock always runs
      - A macro ignores the edges at which ``ce_in`` is low, so only the
        power changes and the gated clock, which the sign-off bench may not
        name.
-     - Survives in the sign-off run. The clock-gate check fails on a memory
-       gate held open (G6)
+     - Survived in their sign-off runs. The clock-gate check fails on a
+       memory gate held open (G6). The term is gone from Release 2.1
    * - 17 (Release 1.2's draw)
      - The SE pin of the gate of lanes 8 to 11 is tied to 1 instead of
        ``scan_en``, so the clock of lanes 8 to 11 always runs
@@ -666,11 +670,23 @@ change column gives each mutant exactly as the sign-off command draws it.
        ``frame_complete`` and ``frame_release``, and the drive update reads
        targets only in that interval.
      - Survives. ``mutant-proof-28`` is undecided (see below)
-   * - 109
+   * - 108 (109 in Releases 1.3 and 2.0)
      - The loader's code word also shifts in cycles in which no word returns
+       (``word_valid`` stuck at 1 in ``end else if (word_valid) begin``)
      - The word is used only in the cycle after a read returns and in the
        next one, and in both it holds what it holds without the change.
      - Survives in control logic, where the bar is met
+   * - 109
+     - ``code_write_bank == read_bank`` stuck at 1 in the loader's
+       ``read_lost``, so a code write to any bank of the set being read
+       would count the read as lost and issue it again
+     - A code write and a read of one set never meet: a pass first reads
+       the set that the previous pass wrote 90 cycles after its start, and
+       the previous pass's writes end within ``8 + LANES`` cycles of its
+       end. The coverage exclusion of ``read_lost`` rests on the same fact,
+       so no run can show the mutant.
+     - Survives in control logic, where the bar is met. Not proved
+       equivalent
 
 Holding ``scan_en`` at 0 did not set Release 1.2's survivor 17 aside, since
 the change acts on the gate's test pin itself, below the port.
@@ -740,9 +756,11 @@ bench caught it. The changes of 7, 17 and 14 reach the outputs of the changed
 module (the lane sums and the weight broadcast between groups), so the two
 copies differ at that boundary. A proof must hold the lanes with their gated
 clock and the drive update in one unit, which the script does not build.
-Mutant 11 changes a memory gate, which the script cuts out with the macro it
-clocks; a proof would need the macro's model on the gated clock, which the
-script does not build either. None of them is equivalent in power, which is
+Mutant 11 of Releases 1.3 and 2.0 changed a memory gate, which the script
+cuts out with the macro it clocks; a proof would have needed the macro's
+model on the gated clock, which the script does not build either. Mutants
+108 and 109 change the window loader, which the script cuts out; no proof
+was run for them. None of them is equivalent in power, which is
 what the clock-gate check and rule M1 judge.
 
 The sign-off command replaces a mutant only where its own proof succeeds, so

@@ -11,23 +11,6 @@ read_db $build_dir/final.odb
 set block [ord::get_db_block]
 puts "handoff: read $::env(FLOW_BUILD_DIR)/final.odb"
 
-# Write the netlists
-set physical_only {FILLER* DECAP* TAPCELL*}
-write_verilog -remove_cells $physical_only $out_dir/$design.v
-write_verilog -include_pwr_gnd $out_dir/$design.lvs.v
-puts "handoff: wrote $design.v without $physical_only and $design.lvs.v with every cell and supply"
-
-# Extract the routed wires as the flow does, one process corner for SS, TT and FF
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/$design.spef
-file delete $design.totCap
-puts "handoff: wrote $design.spef"
-
-# Write the abstract with every used layer blocked over the whole die
-write_abstract_lef -bloat_occupied_layers $work_dir/$design.abstract.lef
-puts "handoff: wrote the abstract"
-
 # Find the notch, and check that its routing obstructions start at its edges
 set die [$block getDieArea]
 set notch {}
@@ -53,6 +36,23 @@ foreach obstruction [$block getObstructions] {
 if {$obstructed eq ""} {
   error "handoff: no routing obstruction in the notch"
 }
+
+# Write the netlists
+set physical_only {FILLER* DECAP* TAPCELL*}
+write_verilog -remove_cells $physical_only $out_dir/$design.v
+write_verilog -include_pwr_gnd $out_dir/$design.lvs.v
+puts "handoff: wrote $design.v without $physical_only and $design.lvs.v with every cell and supply"
+
+# Extract the routed wires as the flow does, one process corner for SS, TT and FF
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/$design.spef
+file delete $design.totCap
+puts "handoff: wrote $design.spef"
+
+# Write the abstract with every used layer blocked over the whole die
+write_abstract_lef -bloat_occupied_layers $work_dir/$design.abstract.lef
+puts "handoff: wrote the abstract"
 
 # Record the outline for the LEF and the checks
 set outline [open $work_dir/outline.txt w]
