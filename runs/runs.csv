@@ -47,3 +47,8 @@ speed_02,2026-12-27,06a3c8a,post_route,0.0304,0.000,0.0079,0,0,,,"the new post-r
 release_2.0,2026-12-27,06a3c8a,signoff,0.0392,0.000,0.0101,0,0,7898,55598,"Release 2.0 at 1.010 ns: clean clone, empty build folder, one make signoff SIGNOFF_FLAGS=--record call (2 h 10 min, flow 1 h 33 min): SIGNOFF PASS kanawha_ldc: 29 passed (signoff_09), power_mw 73.576, setup +39.2/+127.5/+178.8 ps, hold +10.1 ps at FF, IR 1.96%, mutants 26 of 30 and 19 of 20; own checks passed, 891 MHz bench and clock-gate runs 12 of 12 on the RTL and the final netlist; --release SIGNOFF PASS kanawha_ldc: 30 passed (record 18 of 18), 25 min; hand-off read back (pins equal to Release 1.2's table); 891 MHz part at 1.122 ns: setup +152.4/+290.5 ps and hold +20.4/+10.0 ps at SS/FF"
 rerun_2.0,2026-12-27,8691503,final,0.0392,0.000,0.0101,0,0,,55598,"the flow of commit 8691503 (shared repair and fill procedures, markers rule) from release_2.0's global route on eight threads: post_route.odb, eco.odb and final.odb equal to release_2.0's byte for byte, final.gds equal shape for shape (KLayout LayoutDiff)"
 eco_carried_01,2026-12-27,2bf85fd,eco,0.0404,0.000,0.0100,0,0,,,"make test-eco-route-clean and make test-eco-route-carried-markers on release_2.0's eco.odb, four threads: with nothing to repair the ECO stage passed the layout on unchanged; with a post-route report of two markers it routed the layout again (0 cells, 0 nets changed, 28 of 28 clock wires restored) and left 0 markers in 12 minutes"
+reset_reach_01,2026-12-27,4e63183,synth,,,,,,,52106,"make reset-reach (scripts/reset_reach.tcl, OpenSTA, scan_mode and scan_en at 0) on three synthesized netlists: Release 2.0 (f374ae2) FAIL 114 endpoints (twelve memory gate ENA pins, 102 output-buffer D pins), f684dab FAIL 102 (the buffer D pins), 4e63183 PASS 17 start points and 33 endpoints; make test-reset-reach fails the check on a netlist with the core gate stage on a memory gate's ENA and a register's D"
+lanes_01,2026-12-27,4e63183,rtl,,,,,,,,"make lanes-spacing (own Verilator bench, 48 x 2 panel, one iteration, always-ready sinks): Release 2.0's RTL at 24 lanes FAIL, groups 257 (last update pass) and 254 (prediction pass) cycles apart, passes 996 and 987 cycles against 900; 4e63183 PASS at 24 and 16 lanes, groups 225 apart, passes 900 and 1,350 cycles with no gap; make test-lanes-spacing fails the run with buffers of 16 and 8 beats; the LANES change alone on Release 2.0's RTL synthesized to Release 2.0's netlist byte for byte"
+notch_01,2026-12-27,f374ae2,route,,,,,,,,"the floorplan check of 4e63183 on Release 2.0's pdn.odb and route.odb, rebuilt from f374ae2 on four threads: notch_layers MISS on M1 to M7 (obstruction 0.27 um inside the notch), notch_rails 118 of 93,002 rail, strap and via boxes in the notch, notch_wires 185 routed shapes (M2 to M6) in the notch; the same check on Release 2.1's pdn.odb and route.odb passes (0 of 92,910 boxes, 0 shapes of 57,133 nets)"
+reset_phase_02,2026-12-27,4e63183,bench,,,,,,,,"make reset-phase on the RTL of Release 2.1: 10 of 410 runs fail, at the same 10 periods as reset_phase_01 (0.978 to 1.142 ns), each a reset falling in the bench's time step of the checked clock edge"
+release_2.1,2026-12-28,4e63183,signoff,0.0441,0.000,0.0067,0,0,7952,56023,"Release 2.1 at 1.010 ns (R21 reset gate off the memory gate enables and buffer registers, R22 notch kept whole, R23 buffers follow LANES): clean clone, empty build folder, one make signoff SIGNOFF_FLAGS=--record call (1 h 34 min, flow 58 min): SIGNOFF PASS kanawha_ldc: 29 passed (signoff_10), power_mw 73.536, setup +44.1/+138.8/+192.0 ps, hold +6.7 ps at FF, IR 2.01%, mutants 27 of 30 and 18 of 20; own checks passed (reset reach, lane spacing, 891 MHz runs among them); at 5c66098 (same flow inputs): --release SIGNOFF PASS kanawha_ldc: 30 passed (record 18 of 18), 26 min; hand-off read back (pins equal to Release 1.2's table, obstructions ending at the notch edges); 891 MHz part at 1.122 ns: setup +156.7/+305.2 ps and hold +22.3/+6.7 ps at SS/FF"

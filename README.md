@@ -8,77 +8,167 @@ It is one flat block, `kanawha_ldc`, in ASAP7 on a seven-metal stack (M1 to M7)
 at 990 MHz (891 MHz on the slower part), with about 50,000 cells and 13 SRAM
 macros.
 
-![Routed layout of the Release 2.0 run, cells coloured by unit](runs/release_2.0.png)
+![Routed layout of the Release 2.1 run, cells coloured by unit](runs/release_2.1.png)
 
-Release 2.0 is **signed off**. It is the 990 MHz speed grade: the same
-design as Release 1.3 (revision 0x02 in `ID`), built again with clk_core at
-1.010 ns, and it serves the 891 MHz part at 1.122 ns from the same views. In
-a clean clone of main at commit 06a3c8a, with an empty build folder, one
-`make signoff SIGNOFF_FLAGS=--record` call (run signoff_09) ended in
-`SIGNOFF PASS kanawha_ldc: 29 passed`, with +39.2 ps of setup at SS and
-`power_mw` 73.576 at 990 MHz, and every own check passed, the 891 MHz part's
-bench and clock-gate runs among them. On the same build, `signoff run
---release` ended in `SIGNOFF PASS kanawha_ldc: 30 passed` (`record` 18 of
-18), and `make handoff` built and read back
-every view, with pins, pin order and outline equal to Release 1.2's.
-`signoff/pending` is absent: nothing is open. See Release 2.0 below and
-`runs/release_2.0.rst`. Release 1.3 (commit 03351f5) was the hand-off before
-it; a sign-off run there now fails `lock` on the period.
+Release 2.1 is **signed off**. It mends three faults of Release 2.0 in one
+new layout at 990 MHz (1.010 ns), which serves the 891 MHz part at 1.122 ns
+from the same views: the clock-gate enables of the gated memories and the
+output buffers' registers no longer take the asynchronous reset gate (review
+case R21), the notch holds no rail, via or wire of the block (R22), and the
+output buffers hold two groups' beats at any lane count (R23). In a clean
+clone of main at commit 4e63183, with an empty build folder, one `make
+signoff SIGNOFF_FLAGS=--record` call (run signoff_10) ended in `SIGNOFF PASS
+kanawha_ldc: 29 passed`, with +44.1 ps of setup at SS and `power_mw` 73.536,
+and every own check passed, the new reset-reach and lane-spacing checks and
+the 891 MHz part's bench and clock-gate runs among them. On the same build,
+`signoff run --release` ended in `SIGNOFF PASS kanawha_ldc: 30 passed` (`record` 18 of 18), and `make handoff` built
+and read back every view, with pins, pin order and outline equal to Release
+1.2's and the abstract's obstructions ending at the notch edges.
+`signoff/pending` is absent: nothing is open. See Release 2.1 below and
+`runs/release_2.1.rst`. Release 2.0 (commit 06a3c8a) was the hand-off before
+it; a sign-off run there now fails `lock` on the bench.
 
 ## Targets and results
 
-Every figure below comes from the Release 2.0 run (sign-off run signoff_09
-at commit 06a3c8a, `runs/release_2.0.rst`) unless the row names another run.
+Every figure below comes from the Release 2.1 run (sign-off run signoff_10
+at commit 4e63183, `runs/release_2.1.rst`) unless the row names another run.
 
 | Target | Limit | Result | Run | State |
 | --- | --- | --- | --- | --- |
-| Core clock | 1.010 ns (990 MHz) | met, with the 891 MHz part at 1.122 ns | signoff_09, release_2.0 | closed |
-| Power on the workload's solve window at 990 MHz (estimate, typical macro views) | 92.0 mW | 73.576 mW (Release 1.3 at 891 MHz: 70.944) | signoff_09 (`goals`) | closed |
-| Solve time, last statistic to last drive code | 891,000 cycles | 777,659 cycles | signoff_09 (bench `test=workload`) | closed |
-| Synthesized cells | about 50,000 (at most 150,000) | 51,467 (48,096 logic) at 12 lanes | signoff_09 | closed |
-| Outline of the RTL freeze | 59,129 to 59,130 um2 | 59,129.9 um2 (307.584 x 192.240 um) | signoff_09 (`goals`) | closed |
-| Pins, pin order and outline | Release 1.2's | 290 of 290 pins equal to Release 1.2's table | release_2.0 (`make handoff`) | closed |
-| Utilization of the L at the floorplan | 52% | 52.1% | signoff_09 (own floorplan check) | closed |
-| Setup, func, SS / TT / FF (extracted, 5% OCV) at 1.010 ns | 0 ps; the project's goal at SS 20 ps | +39.2 / +127.5 / +178.8 ps | signoff_09 | closed |
-| Setup, shift, SS | 0 ps | +493.8 ps | signoff_09 | closed |
-| Hold, func, SS / TT / FF | 0 ps | +20.6 / +14.2 / +10.1 ps | signoff_09 | closed |
-| The 891 MHz part: bench and clock-gate check at 1.122 ns, RTL and final netlist | every run | 12 of 12 runs on each | signoff_09 (own checks, `make part-891`) | closed |
-| The 891 MHz part: setup / hold of the final layout at 1.122 ns, SS and FF | 0 ps | setup +152.4 / +290.5 ps, hold +20.4 / +10.0 ps | release_2.0 (`make part-891-timing`) | closed |
-| Clock-pin slew at TT | 60 ps | 23.7 ps | signoff_09 | closed |
-| Port registers, spread from the mean | 5% of the period (50.5 ps) | 37.4 ps | signoff_09 | closed |
-| Slew | Liberty's 320 ps | 300.9 ps worst | signoff_09 | closed |
-| Capacitance | Liberty's limits | 17.2 fF worst (at most 23.0) | signoff_09 | closed |
-| Buffer at every port | all | all | signoff_09 (`electrical`) | closed |
-| Scan chains | at most 500 flip-flops, one clock each | 16 chains, 315 to 469 (7,107 flip-flops); shift simulation 16 of 16 | signoff_09 (scan shift simulation) | closed |
-| Hold buffers at the clock-tree stage | | 2,870 (Release 1.3: 2,905), none on a path within 50 ps of failing setup | signoff_09 (`runs/speed_01.rst`) | |
-| Strap occupancy M6 / M7 | 15% / 25% | 12.27% / 4.13% | release_2.0 (`make handoff`) | closed |
-| SLVT share of cells | 32% | 5.14% | signoff_09 (own checks) | closed |
-| Static IR drop | 3% | 1.96% VDD, 1.64% VSS | signoff_09 | closed |
-| Layers of the GDS | none on M8, M9, V7, V8 | none | signoff_09 (own checks) | closed |
-| Router violations | 0 | 0 | signoff_09 | closed |
-| DRC | no class beyond a stock block's | 3 of 3 | signoff_09 | closed |
-| LVS | clean | 7 of 7 | signoff_09 | closed |
-| Gate-level simulation | every run, four starts, both netlists | 24 of 24, with the memory-enable monitor | signoff_09 | closed |
-| Memory enables (rules M1 to M5) | no breach in any run | none, in every run on the RTL and both netlists | signoff_09 (bench and gatesim) | closed |
-| Clock gates (rules G1 to G4, G6) | no breach in any run | none: 12 of 12 runs on the RTL and on each netlist, 17 gates | signoff_09 (own checks) | closed |
-| Clock gates in scan shift (rule G5) | every gate at every shift edge | 17 of 17 gates | signoff_09 (scan shift simulation) | closed |
-| Clock-domain crossings | | 10 of 10 | signoff_09 | closed |
-| Line and branch coverage | 90% | 100% (one exclusion) | signoff_09 | closed |
-| Mutants caught, all / control | 85% / 70% (26 of 30 / 14 of 20) | 86.7% (26 of 30) / 95% (19 of 20) | signoff_09 | closed |
-| Four-state reset simulation | no unknown control output | none | signoff_09 (own checks) | closed |
-| Reset runs at 82 core periods around both parts' (`make reset-phase`) | | 400 of 410 pass; 10 fail where the bench counts an edge in the time step of a reset's fall, a weakness of the locked bench (`runs/reset_phase_01.rst`) | reset_phase_01 | listed miss |
+| Core clock | 1.010 ns (990 MHz) | met, with the 891 MHz part at 1.122 ns | signoff_10, release_2.1 | closed |
+| Power on the workload's solve window at 990 MHz (estimate, typical macro views) | 92.0 mW | 73.536 mW | signoff_10 (`goals`) | closed |
+| Solve time, last statistic to last drive code | 891,000 cycles | 777,659 cycles | signoff_10 (bench `test=workload`) | closed |
+| Synthesized cells | about 50,000 (at most 150,000) | 52,106 (48,732 logic) at 12 lanes | signoff_10 | closed |
+| Outline of the RTL freeze | 59,129 to 59,130 um2 | 59,129.9 um2 (307.584 x 192.240 um) | signoff_10 (`goals`) | closed |
+| Pins, pin order and outline | Release 1.2's | 290 of 290 pins equal to Release 1.2's table | release_2.1 (`make handoff`) | closed |
+| Notch (40% x 45% at the northeast corner) | no row, cell, pin, rail, via or wire of the block; obstructed M1 to M7 from its edges | none; 0 of 92,910 rail, strap and via boxes and 0 routed shapes of 57,199 nets inside; obstructed from its edges; the abstract's obstructions end at its edges | signoff_10 (floorplan check of the final layout), release_2.1 (`make handoff`) | closed |
+| Utilization of the L at the floorplan | 52% | 52.3% | signoff_10 (own floorplan check) | closed |
+| Setup, func, SS / TT / FF (extracted, 5% OCV) at 1.010 ns | 0 ps; the project's goal at SS 20 ps | +44.1 / +138.8 / +192.0 ps | signoff_10 | closed |
+| Setup, shift, SS | 0 ps | +430.1 ps | signoff_10 | closed |
+| Hold, func, SS / TT / FF | 0 ps | +22.3 / +18.5 / +6.7 ps | signoff_10 | closed |
+| The 891 MHz part: bench and clock-gate check at 1.122 ns, RTL and final netlist | every run | 12 of 12 runs on each | signoff_10 (own checks, `make part-891`) | closed |
+| The 891 MHz part: setup / hold of the final layout at 1.122 ns, SS and FF | 0 ps | setup +156.7 / +305.2 ps, hold +22.3 / +6.7 ps | release_2.1 (`make part-891-timing`) | closed |
+| Clock-pin slew at TT | 60 ps | 21.4 ps | signoff_10 | closed |
+| Port registers, spread from the mean | 5% of the period (50.5 ps) | 34.0 ps | signoff_10 | closed |
+| Slew | Liberty's 320 ps | 302.0 ps worst | signoff_10 | closed |
+| Capacitance | Liberty's limits | 13.9 fF worst (at most 23.0) | signoff_10 | closed |
+| Buffer at every port | all | all | signoff_10 (`electrical`) | closed |
+| Scan chains | at most 500 flip-flops, one clock each | 16 chains, 315 to 469 (7,107 flip-flops); shift simulation 16 of 16 | signoff_10 (scan shift simulation) | closed |
+| Hold buffers at the clock-tree stage | | 2,754 (Release 2.0: 2,870) | signoff_10 | |
+| Strap occupancy M6 / M7 | 15% / 25% | 12.27% / 4.13% | release_2.1 (`make handoff`) | closed |
+| SLVT share of cells | 32% | 5.92% | signoff_10 (own checks) | closed |
+| Static IR drop | 3% | 2.01% VDD, 1.60% VSS | signoff_10 | closed |
+| Layers of the GDS | none on M8, M9, V7, V8 | none | signoff_10 (own checks) | closed |
+| Router violations | 0 | 0 | signoff_10 | closed |
+| DRC | no class beyond a stock block's | 3 of 3 | signoff_10 | closed |
+| LVS | clean | 7 of 7 | signoff_10 | closed |
+| Gate-level simulation | every run, four starts, both netlists | 24 of 24, with the memory-enable monitor | signoff_10 | closed |
+| Memory enables (rules M1 to M5) | no breach in any run | none, in every run on the RTL and both netlists | signoff_10 (bench and gatesim) | closed |
+| Clock gates (rules G1 to G4, G6) | no breach in any run | none: 12 of 12 runs on the RTL and on each netlist, 17 gates | signoff_10 (own checks) | closed |
+| Clock gates in scan shift (rule G5) | every gate at every shift edge | 17 of 17 gates | signoff_10 (scan shift simulation) | closed |
+| Asynchronous resets reach only the synchronizers and the four handshake outputs (R21) | no other endpoint | 33 endpoints from 17 start points, none other | signoff_10 (own checks, `make reset-reach`) | closed |
+| Groups 225 cycles apart with ready sinks at 24 and 16 lanes (R23) | every group | every group; passes of 900 and 1,350 cycles on a 48 x 2 panel with no gap | signoff_10 (own checks, `make lanes-spacing`) | closed |
+| Clock-domain crossings | | 10 of 10 | signoff_10 | closed |
+| Line and branch coverage | 90% | 100% (one exclusion) | signoff_10 | closed |
+| Mutants caught, all / control | 85% / 70% | 90% (27 of 30) / 90% (18 of 20) | signoff_10 | closed |
+| Four-state reset simulation | no unknown control output | none | signoff_10 (own checks) | closed |
+| Reset runs at 82 core periods around both parts' (`make reset-phase`) | | 400 of 410 pass; 10 fail where the bench counts an edge in the time step of a reset's fall, a weakness of the locked bench (`runs/reset_phase_01.rst`) | reset-phase at 4e63183 | listed miss |
 
 The macros are abstract views with typical-only Liberty, so their timing,
 power and IR figures are estimates.
 
-## Release 2.0
+## Release 2.1
+
+Release 2.1 is a new layout of the design with three faults of Release 2.0
+mended, each at its cause, and a check for each that fails on Release 2.0
+and passes on Release 2.1 (`runs/release_2.1.rst`). Clocks, modes, register
+map, outline and pins are Release 2.0's, and `ID` stays 0x4C444302: at 12
+lanes no function that software can see changed.
+
+- **R21, the asynchronous reset at a memory's clock gate.** The gate of each
+  targets, gains and codes macro took `!reset_gate_n`, the synchronizer's
+  asynchronously asserted output, in its enable, so a `rst_core_n` fall
+  within the gate's setup and hold window at the edge that launches a table
+  write could give the macro a late or short edge and write another word of
+  a retained memory. The constraints time the reset port as if it fell on a
+  clock edge, so neither STA nor a zero-delay run could show it. The enable
+  is now the macro's enable, its enable at the last edge, or the synchronous
+  `reset_n`, and it changes only on clk_core edges. The same trace showed
+  the gated valid of both output buffers reaching 102 register D pins
+  through the buffer's transfer; the transfer now takes the ungated valid,
+  so `reset_gate_n` gates only the four handshake outputs, as the
+  specification and the reset exception's reason say. `make reset-reach`
+  (in `make test` and the own checks) traces the reset ports and each
+  synchronizer's asynchronous stages through the synthesized netlist: it
+  fails on Release 2.0's netlist at the twelve gates' ENA pins and the 102
+  D pins, and passes now. The locked bench's macro probe waits for edge 5 of
+  the power-up reset, since a gate runs from edge 3 of a core reset (rule
+  G2); the copy is taken in.
+- **R22, the notch.** The routing obstruction now covers the notch from its
+  own edges on M1 to M7, where it had started 0.27 um inside, and the row
+  under the notch's south edge ends at its west edge, so that every rail and
+  strap ends outside the notch. The floorplan check requires the obstruction
+  from the notch edges and fails on any rail, strap, via or routed shape of
+  the block inside the notch; on Release 2.0's layout it fails with 118
+  special-wire boxes and 185 routed shapes there. The hand-off's abstract
+  cuts every layer's obstruction at the notch edges, and the hand-off stops
+  if the layout's obstruction starts elsewhere. The panel timing controller
+  gets the whole notch (`doc/integration.rst`, "Notch and keep-outs").
+- **R23, the output buffers at 24 lanes.** The drive and prediction buffers
+  and the sequencer's credits hold `max(16, LANES)` and `max(8, LANES / 2)`
+  beats, two groups' beats, so a ready sink no longer stops the solver
+  between groups at 24 lanes (257 and 254 cycles apart before, 225 now). At
+  12 lanes this alone changes nothing: it synthesizes to Release 2.0's
+  netlist byte for byte. `make lanes-spacing` builds the RTL at 24 and 16
+  lanes beside the locked bench, which takes 12 lanes only.
+
+The changed enable and buffer logic gave a new netlist (52,106 cells against
+51,467). The flow, unchanged but for the floorplan, met the post-route
+stage's 30 ps target at once (+44.7 ps, 0 markers), so the ECO stage had
+nothing to repair, and the flow took 58 minutes against 93 in Release 2.0.
+Power fell by 0.04 mW, setup at SS rose by 4.9 ps, and hold at FF fell by
+3.4 ps to +6.7 ps.
+
+No ECO patch or metal change is carried: the layout is new. ECO 1's scripts
+and patches, retired when Release 1.3 folded ECO 1 into the source, run at
+commit e7af6ea (Release 1.2).
+
+What is open (no check of the release fails; the probe below is a listed
+miss):
+
+- `make reset-phase` fails 10 of 410 runs, a weakness of the locked bench
+  (listed in `doc/verification.rst`). It is not in `make test`.
+- The mutant draw follows the RTL. Control survivor 109 is new: the loader's
+  bank compare stuck at 1 in `read_lost`, which no run can show, since a
+  write and a read of one code set never meet; it is not proved equivalent.
+  Survivor 108 is Release 2.0's 109 under a new number. Mutant 11 of
+  Release 2.0 stuck the removed term and is gone.
+- `make lanes-spacing` judges timing and beat counts only, on one panel and
+  one iteration; `make reset-reach` reads the synthesized netlist, not the
+  final one (`doc/verification.rst`, "Tolerances and limits").
+- The post-route stage's rerouted signal wires that come closer to a clock
+  wire than the clock rule (6 wires, 23 places) are counted, not moved.
+- From earlier releases, unchanged: `make mutant-proof-28` stays undecided;
+  the own power estimate's logic group reads 7.7 mW high; the whole
+  memory-gating gain rests on the kit's abstract macro views; the
+  approximations of memory rule M3; the APB bank does not read
+  `apb_penable`; one clock leaf's copy sees a 76.6 ps edge
+  (`runs/clock_leaf_01.rst`); the markers-alone rule of the post-route and
+  ECO stages has run only on a test layout (run eco_carried_01).
+
+## Release 2.0 (history)
+
+Release 2.0 is buildable at commit 06a3c8a, where a sign-off run now fails
+`lock` on the bench, since the locked bench's macro probe has moved on.
+Its faults R21 to R23 are mended in Release 2.1 (`doc/integration.rst`,
+"Errata").
 
 The chip's next part runs the core clock from the pixel clock's PLL at 5/3 of
 594 MHz, 990 MHz (1.010 ns), where the present part runs it at 3/2 (891 MHz,
 1.122 ns). The pixel and APB clocks, scan shift, function, register map,
-modes, outline, pins and every other target stay as they were. Release 2.0
-is a new implementation of Release 1.3's design, signed off at 1.010 ns, and
-the 891 MHz part rests on runs of the same views at 1.122 ns.
+modes, outline, pins and every other target stayed as they were. Release 2.0
+was a new implementation of Release 1.3's design, signed off at 1.010 ns, and
+the 891 MHz part rested on runs of the same views at 1.122 ns.
 
 What changed:
 
@@ -102,7 +192,9 @@ What changed:
   them shorts of repair buffers' nets with memory read nets in the pin
   channels; the ECO stage, which repaired for its setup target, routed again
   and cleared them all. Since commit 8691503 a stage also routes again when
-  the route before it left markers and there is nothing to repair.
+  the route before it left markers and there is nothing to repair; its test
+  (run eco_carried_01) routed a clean layout with a report of two markers
+  again and left 0 markers.
 - `make part-891` runs the bench and the clock-gate check at 1.122 ns on the
   RTL and the final netlist (in the own checks of `make signoff`) and times
   the hand-off at 1.122 ns at SS and FF.
@@ -123,35 +215,14 @@ Setup at SS by stage, in ps (each stage's own report):
 | ECO stage | +25.4 | +40.4 |
 | Sign-off (extracted, SS) | +25.4 (signoff_08) | +39.2 (signoff_09) |
 
-What holds the period now (`runs/release_2.0.rst`, paths within 100 ps at
+What held the period (`runs/release_2.0.rst`, paths within 100 ps at
 SS on the final layout): a port path from the register that ends scan chain
 6 to its pin, 340 um away (+39.2 ps); the multipliers of the window loader,
 25 cells deep and nearly all SLVT (+41.0 ps); the table access's select of
 the gains banks' read words, 431 um walked (+47.5 ps); the ingest's and the
-lanes' multipliers (+52.8 and +55.2 ps). Logic depth and distance share it;
-the macros' timing and the tree do not bind. Power rose 2.6 mW with the
+lanes' multipliers (+52.8 and +55.2 ps). Logic depth and distance shared it;
+the macros' timing and the tree did not bind. Power rose 2.6 mW with the
 clock, to 73.576 mW, still 18.4 mW under the budget.
-
-What is open (no check of the release fails; the probe below is a listed
-miss):
-
-- `make reset-phase` fails 10 of 410 runs, a weakness of the locked bench
-  (listed in `doc/verification.rst`). It is not in `make test`.
-- The post-route stage's route left 262 markers that only the ECO stage's
-  route cleared. The rule of commit 8691503, to route again for markers
-  alone, ran in `make test-eco-route-carried-markers` (run eco_carried_01)
-  on the release's clean layout with a report of two markers: the ECO stage
-  routed again and left 0 markers in 12 minutes. It has not run on a layout
-  that carries real markers and needs no other repair.
-- The rerouted signal wires that come closer to a clock wire than the clock
-  rule (5 in the post-route stage, 3 in the ECO stage) are counted, not
-  moved; the spacing count measures rectangle distance only.
-- From Release 1.3, unchanged: mutant 11 survives and only the own
-  clock-gate check sees it; `make mutant-proof-28` stays undecided; the own
-  power estimate's logic group reads 7.7 mW high; the whole memory-gating
-  gain rests on the kit's abstract macro views; the approximations of memory
-  rule M3; the APB bank does not read `apb_penable`; one clock leaf's copy
-  sees a 76.6 ps edge (`runs/clock_leaf_01.rst`).
 
 ## Release 1.3 (history)
 
@@ -347,10 +418,15 @@ The RTL was frozen at commit 65584dc. The freeze fixes the outline:
 | Starting utilization of the L | 52.1% at the freeze, 52.2% now |
 
 After the freeze every RTL change needs a reason from a report, a review or a
-failing test, stated in its commit. One has landed: commit 7459482 put a skid
-register in the output buffers, because the sinks' ready reached 1,064 store
-registers and their clock spread failed the port-register check (review case
-R19, `runs/port_skew_01.rst`).
+failing test, stated in its commit. These have landed:
+
+- 7459482: a skid register in the output buffers, because the sinks' ready
+  reached 1,064 store registers and their clock spread failed the
+  port-register check (review case R19, `runs/port_skew_01.rst`);
+- 2e6f41d: ECO 1 folded into the source (R20);
+- 564b3df, d4d1d8d and e13d37e: the memory clock gates of Release 1.3, for
+  the power budget (`runs/power_02.rst`);
+- f684dab and 4e63183: Release 2.1's mends of R21 and R23.
 
 ## Using the repository
 
@@ -361,7 +437,7 @@ OpenROAD flow scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The CI test: model tests, the period check and the reset-phase probe's own test, the implicit-net check, the scan shift cases with a gate held closed, bench, coverage and mutants through `signoff`, the clock-gate check on the RTL and its patched designs, the flow through global placement with its checks, the early sign-off run and the bad-input tests of the own checks |
+| `make test` | The CI test: model tests, the period check and the reset-phase probe's own test, the implicit-net check, the scan shift cases with a gate held closed, bench, coverage and mutants through `signoff`, the clock-gate check on the RTL and its patched designs, the flow through global placement with its checks, the early sign-off run, the reset reach and the lane spacing, and the bad-input tests of the own checks |
 | `make bench` | `signoff` lock, design and bench checks on the RTL |
 | `make function` | Bench, coverage and mutants |
 | `make place` | Synthesis, floorplan, power grid and timing-driven placement |
@@ -379,6 +455,9 @@ OpenROAD flow scripts in `$FLOW_HOME`.
 | `make check-period` | The SDCs' and the locked limits' core period against `design.json`'s (`make test-check-period` fails it on a bound left at 1122 ps) |
 | `make reset-phase` | The bench's five reset runs at 82 core periods around 1.010 and 1.122 ns (about 5 minutes on four jobs); fails today as a listed miss of the locked bench |
 | `make part-891` | The 891 MHz part: the bench and the clock-gate check at 1.122 ns on the RTL and the final netlist, and the hand-off's timing at 1.122 ns at SS and FF |
+| `make reset-reach` | The reset ports and each synchronizer's asynchronous stages traced through the synthesized netlist: nothing but the synchronizers and the four handshake outputs (`make test-reset-reach` fails it on a netlist with the core gate stage on a memory gate's enable) |
+| `make lanes-spacing` | The RTL at 24 and 16 lanes under Verilator with always-ready sinks: groups 225 cycles apart and passes with no gap (`make test-lanes-spacing` fails it with the buffers of 16 and 8 beats) |
+| `make test-floorplan-notch-wire` | The floorplan check on the final layout with a wire added in the notch, which must fail (`make test-handoff-notch`: the hand-off must stop on an obstruction inside the notch) |
 | `make speed-paths SPEED_STAGE=cts` | Setup paths at SS within `SPEED_SLACK_MAX` ps (60) by class, with the worst of each, on a stage's database (`make hold-buffers`: the tree stage's hold buffers by the endpoints they reach) |
 
 The `signoff` command is the project's sign-off tool, and only its verdict
