@@ -15,7 +15,7 @@ new layout at 990 MHz (1.010 ns), which serves the 891 MHz part at 1.122 ns
 from the same views: the clock-gate enables of the gated memories and the
 output buffers' registers no longer take the asynchronous reset gate (review
 case R21), the notch holds no rail, via or wire of the block (R22), and the
-output buffers hold two groups' beats at any lane count (R23). In a clean
+output buffers hold two groups' beats at 12, 16 and 24 lanes (R23). In a clean
 clone of main at commit 4e63183, with an empty build folder, one `make
 signoff SIGNOFF_FLAGS=--record` call (run signoff_10) ended in `SIGNOFF PASS
 kanawha_ldc: 29 passed`, with +44.1 ps of setup at SS and `power_mw` 73.536,
