@@ -60,7 +60,10 @@ flip-flops delay this output into ``reset_n``, which every other register of
 the domain takes as a synchronous reset, and which every clock-gate enable
 includes. ``reset_gate_n`` is used only to gate the handshake outputs
 (``stats_ready``, ``pred_valid``, ``drive_valid``, ``apb_pready``), so a port
-stops accepting transfers the moment its logic enters reset.
+stops accepting transfers the moment its logic enters reset. No register,
+clock-gate enable or macro pin samples it, nor a handshake output that it
+gates: the stream buffers and the FIFO move beats on the ungated valid and
+ready. ``make reset-reach`` checks the synthesized netlist for this.
 
 The two extra stages matter because ``reset_gate_n`` falls asynchronously. If
 it reached the registers' D logic directly, a fall close to a clock edge would
