@@ -431,7 +431,7 @@ failing test, stated in its commit. These have landed:
 ## Using the repository
 
 You need the tools installed on this machine: the `signoff` command (the
-project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus
+project's sign-off), Yosys with `read_slang`, OpenROAD and its OpenSTA (`sta`), Verilator, Icarus
 Verilog, KLayout and Python 3 with pytest, and the ASAP7 platform of the
 OpenROAD flow scripts in `$FLOW_HOME`.
 
